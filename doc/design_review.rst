@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. design_review.rst    Findings of the plan reviews and their cover
+.. ===========================================================================
+
+=============================================
+Purchase-RRT reassembly tracker: plan review
+=============================================
+
+1. Scope
+========
+
+The plan was reviewed against the statement of work by readers who had no
+part in it and were given only the requirements and the plan. Each finding
+below comes with the concrete case that fails, worked through the plan. The
+first round (R1 to R15) was fixed in the plan before design work began. The
+second round (S1 to S5) was read against the plan as it then stood and was
+taken into the specification while the RTL was written.
+
+A cover names a bench run (``+test=NAME``), a model, or a run record. A cover
+marked *open* is not yet in place, and the finding is then listed among the
+open items of the README.
+
+2. First round
+==============
+
+The findings of the first round are listed in the following table.
+
+=====  ========  ===============================================================  ===============================================================  =====================================
+Id     Severity  Failing case                                                     Fix                                                              Cover
+=====  ========  ===============================================================  ===============================================================  =====================================
+R1     serious   Base 10 missing, 11 to 13 held. Seq 10, then 14 one cycle later  Released counts marks strictly between the packet and the new     ``test=same_flow``, pipeline model
+                 repeats the advance from 10 and reports released 3 twice.        base, only for an in-order packet; the reported flag loops
+                                                                                  from the W2 register.
+R2     serious   In-order stream at line rate: the distance-1 increment is        The distance-1 increment counts only when its bit lies beyond    ``test=same_flow``
+                 added at the base, held reads 0, 0, 1, 1, 2 and false holes      the view's base.
+                 follow.
+R3     serious   Minimum 500, seq 0 with delay 400, seq 1 with delay 450 one      The distance-1 delay is forwarded and W2 takes the minimum of    ``test=same_flow``
+                 cycle later: 450 overwrites 400.                                 three.
+R4     minor     Packets at distances 2 to 5 are all invisible in the SRAM word;  Five view sources: W2 output, write-back register, two delayed   ``test=same_flow``, pipeline model
+                 three sources were planned.                                      copies, SRAM word.
+R5     serious   Clearing in W3 put a W3 path into W1; the W2 split fallback      W2 completes the state, W1 selects registers only; a split       pipeline model, placed timing record
+                 lost bits (stream 5, 6, 7 erased 5).                             deepens the history to six.
+R6     serious   The reset sweep wrote a zero context: a flow at 1,001 is         The sweep writes an empty marker and the first packet takes the  ``test=core_reset``
+                 beyond window until the sequence wraps.                          fresh-context path.
+R7     serious   A threshold lowered from 3 to 1 with count 2 never reports;      Report when count meets the threshold and reported is clear;     open: threshold writes arrive with
+                 raised after a report, reports twice.                            minimum delay shrinks to 18 bits for the flag.                   the change order
+R8     serious   A full hole FIFO dropped reports for good.                       Sending stops while fewer than 16 queue entries are free.        ``test=hole_backpressure``
+R9     serious   Double-error recovery left a stale bitmap; a duplicate at        Recovery clears the bitmap apart from the packet's bit; the      ``test=error_injection``
+                 distance 1 was accepted twice.                                   packet one behind takes the fresh state.
+R10    serious   A frame right after a ring reset was misread, data taken as a    Idle beat between frames; after reset or a dropped valid the     ``test=ring``
+                 header.                                                          station discards beats up to the next idle beat.
+R11    minor     Injection flipped a check bit only; no double error or data-bit  A 64-bit flip mask of one or two bits for the next context       ``test=error_injection``
+                 correction was reachable from the ports.                         write of a chosen bank.
+R12    serious   SRAM clock pins on the register tree broke hold at FF on 1,920   SRAM clock pins are tree sinks with one driver per bank,         open: clock tree run record
+                 inputs and cost 67 ps of read setup.                             arriving 25 to 30 ps before the bank's registers.
+R13    serious   One M9 pitch left rail zones without a VSS or VDD strap.         At least one VDD and one VSS M9 strap in every rail zone.        CI power grid check, IR run (open)
+R14    minor     Outline, zones and cell budget did not add up.                   Outline 136 x 218 um from scan-flop area and repair allowance;   first synthesis record in runs/
+                                                                                  PATHS tuned on the logic cell count.
+R15    minor     The kit's model of the macro is not 1R1W.                        Own 1R1W model with read-old on a same-row write.                pipeline model, every bench run
+=====  ========  ===============================================================  ===============================================================  =====================================
+
+3. Second round
+===============
+
+The cases of the second round were read against the plan; nothing was run
+for them before they were taken in. Each held for the plan as it stood.
+
+=====  ========  ===============================================================  ===============================================================  =====================================
+Id     Severity  Failing case                                                     Fix                                                              Cover
+=====  ========  ===============================================================  ===============================================================  =====================================
+S1     serious   A marker of zero data with reserved check bits is one bit from   The marker is an ordinary code word of an impossible state       by construction; ``test=core_reset``
+                 a valid zero context: one flip gives base 0 and blocks a flow    (head 0, count 127); bitmaps are swept to zero.
+                 at 5,000 until the next reset.
+S2     serious   Empty flow, packets 100 and 103 in consecutive cycles: 103 also  When the distance-1 packet took the fresh path, its fresh state   ``test=fresh_context``
+                 takes the fresh path and 101, 102 are later lost as duplicates.  is the view and the later SRAM word's indication is ignored.
+S3     serious   Only the base hole is reported: holes 10 and 12, after 11, 13,   Not fixed yet. A reported-up-to offset in place of the flag,     open
+                 14 and 15 hole 12 waits a round trip for 10's retransmission.    with a count of arrivals beyond each missing number.
+S4     serious   Base 10 with 12 to 14 held; 10 reports hole 11, then 15 one      Reported is cleared only when the packet in W2 is itself in      ``test=fresh_context``, pipeline model
+                 cycle later repeats the advance, clears the flag and reports     order.
+                 11 again.
+S5     serious   core_rst_n falling near an edge resets some synchronous-reset    Two more plain flip-flops make assertion synchronous; ready      ``test=core_reset``
+                 flip-flops and not others, and ready still high accepts a        falls one cycle before the lanes are reset.
+                 descriptor into a lane in reset.
+=====  ========  ===============================================================  ===============================================================  =====================================

@@ -1,0 +1,311 @@
+.. ===========================================================================
+.. plan.rst    Design specification, floorplan and clocking
+.. ===========================================================================
+
+=======================================
+Purchase-RRT reassembly tracker: design
+=======================================
+
+1. Design
+=========
+
+Purchase-RRT tracks packet order for 1,024 flows whose packets are sprayed
+over up to 32 fabric paths. Two descriptor lanes enter on the west edge. A
+steering unit sends each descriptor to one of eight banks. Each bank reads
+the flow's receive bitmap and context from its own three SRAMs, judges the
+packet, writes the new state back and returns a 16-bit result. Verdicts leave
+on the west edge, hole reports and skew messages on the east edge, and a
+16-bit register ring at 250 MHz enters and leaves on the north edge.
+
+The block is one level, ``purchase_rrt``, placed flat in ASAP7 with 24
+``fakeregfile_128x64`` macros, at 1.125 GHz. The port behaviour is specified
+in the companion document *Purchase-RRT reassembly tracker: interface*. This
+document gives the implementation: units, pipeline, memories, hazards,
+clocks, resets, floorplan and budgets.
+
+The window unit is built into every bank. A bank's read, update and
+write-back of its 192-bit state stay inside the bank's tile, so only the
+dispatch word and a 16-bit result cross the die for each packet, instead of
+192-bit words in both directions.
+
+2. Units
+========
+
+The units are listed in the following table. Cell counts are those of the
+first synthesis and are recorded with their run in the run table.
+
+=======================  =================================================  =======  =====================================================
+Unit                     Module                                             Copies   Function
+=======================  =================================================  =======  =====================================================
+Lane input               ``rrt_lane_input``                                 2        two-entry buffer, registered ready, delay
+Steering                 ``rrt_steering``                                   1        bank map, collision order, hazard tags, hole stall
+Bank                     ``rrt_bank``                                       8        dispatch register, three SRAMs, SEC-DED, forwarding
+Window unit              ``rrt_window``                                     8        bit set, classify, base advance, hole test
+SRAM wrapper             ``rrt_sram_128x64``                                24       one macro, tied mask
+Verdict return           ``rrt_verdict_return``                             1        handle and sequence delay lines, result select
+Hole detector            ``rrt_hole_detector``                              1        event merge, 32-entry queue, report port
+Skew unit                ``rrt_skew``, ``rrt_skew_path``                    1        per-path accumulators, estimate arbiter
+Register ring            ``rrt_ring_station``, ``rrt_ring_bridge``,         1        frames, clock crossing, registers and counters
+                         ``rrt_registers``
+Clock and reset          ``rrt_clock_gate``, ``rrt_synchronizer``,          \-       wrappers of the ICG cell and synchronizer stages
+                         ``rrt_reset_synchronizer``
+=======================  =================================================  =======  =====================================================
+
+The parameter ``PATHS`` (24 to 40, default 32) sets the number of skew
+accumulators. It moves area most and does not affect throughput.
+
+3. Pipeline
+===========
+
+The pipeline of one descriptor is shown in the following table, counted in
+``core_clk`` edges from the edge *m* at which the steering unit sends it.
+Without waiting, *m* is one edge after the descriptor's transfer.
+
+======  ==============  ======  ==================================================================
+Edge    Register        Place   Work before the edge
+======  ==============  ======  ==================================================================
+n       lane entry      west    handshake, descriptor and ``fabric_time`` captured
+m       steering        west    delay, bank select, collision order, hazard tags
+m+1     dispatch        bank    wire to the bank; read address to the SRAMs
+m+2     SRAM output     bank    SRAM read (old word on a same-row write)
+m+3     read            bank    SEC-DED check and correction, empty marker test
+m+4     W1              bank    view select, distance-1 merge, window tests, bit set
+m+5     W2              bank    first-zero search, base advance, count, head, minimum delay, hole test, kind, released, held
+m+6     W3 / verdict    both    check bits and write-back register; result to the lane's verdict register
+m+7     SRAM write      bank    write of the new state
+======  ==============  ======  ==================================================================
+
+The verdict is on the port in the cycle after edge *m* + 6, seven cycles
+after the transfer when the descriptor does not wait, which leaves one cycle
+of the eight-cycle limit in reserve. The handle and sequence number never
+leave the west zone. They wait in a per-lane delay line, and the bank returns
+only kind, released and held.
+
+4. Memories
+===========
+
+Each bank owns three ``fakeregfile_128x64`` macros (1R1W, 128 rows of 64
+bits, one row per flow): bitmap low (marks 0 to 63), bitmap high (marks 64 to
+127) and context. All three are read at edge *m* + 2 and written at edge
+*m* + 7, so a bank does at most one read and one write per cycle. The mask
+inputs are tied high because whole words are written. A read of the row that
+is written on the same edge returns the old word. The kit's model of this
+macro has one address and merges each write into the old word, so the
+project carries its own 1R1W model for simulation.
+
+The context word is laid out as follows.
+
+==============  =======  ====================================================
+Field           Bits     Meaning
+==============  =======  ====================================================
+base            23:0     lowest sequence number not yet received
+head            30:24    offset from base of the furthest received packet
+count           37:31    marks set beyond the base
+minimum delay   55:38    smallest delay of the flow, 18 bits
+reported        56       the hole at the base has been reported
+check           63:57    Hsiao SEC-DED check bits over bits 56:0
+==============  =======  ====================================================
+
+Seven check bits cover at most 57 data bits, so the fields fill the word.
+Count never exceeds head, because every mark beyond the base lies at or below
+head. The empty marker is therefore the state head 0 with count 127 and all
+other fields zero, written with its ordinary check bits. A single-bit error
+in a marker is corrected back to the marker like any other word, and a
+double-bit error in it takes the recovery path, which also starts a fresh
+context. After a core reset an initialization sweep writes the marker to
+every context row and zero to every bitmap row, one row of all 24 macros per
+cycle for 128 cycles.
+
+5. Hazards and forwarding
+=========================
+
+Each bank takes at most one descriptor a cycle, so a flow's packets meet only
+in its bank's pipeline. The read of a packet is sampled at *m* + 2 and the
+write of the packet five sends ahead lands at its own *m* + 7, which is the
+same edge. The SRAM word therefore lacks the updates of the five packets
+ahead, and the steering unit keeps the rows of the last five sends of each
+bank (bubbles included) to tag each descriptor with the nearest same-row
+packet at distances 2 to 5 and a distance-1 flag.
+
+W2 completes the state (base advance, bit clearing, count, head, minimum
+delay and reported), so its output register holds a whole state and W1
+selects only among registers. A packet's view in W1 is the newest whole
+state of a same-row packet at distance 2 to 5 (the W2 output, the write-back
+register, or two delayed copies of the write-back word), or else the SRAM
+word. The packet at distance 1 is still in W2, so only what its W1 already
+knew is merged into the view: its bit, its count increment when its bit lies
+beyond the view's base, its delay, and, when it took the fresh-context path,
+its fresh state in place of the view. In that last case the later packet's
+own SRAM word (still the marker or the damaged word) is ignored and its error
+is not counted. W1 is then the only single-cycle loop, as the specification
+requires for the bit.
+
+Because the view can lack the advance of the packet one ahead, W2 repeats
+that advance. Released counts the set marks strictly between the packet's
+own number and the new base, and is nonzero only for an in-order packet. The
+reported flag reaches the next packet's W2 directly from the W2 output
+register, a one-bit loop, and is cleared only when the packet in W2 is itself
+in order, so a repeated advance cannot report the same hole twice. The far
+edge of the window is judged against the view's base, which is the stale far
+edge rule of the interface specification: it can only shorten the window.
+
+The hole test reports the base when count is at least the threshold and
+reported is clear. The threshold is a named signal, fixed at 3 in this
+build, so that a register can drive it later.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+There are two clocks. ``core_clk`` (888 ps) clocks everything but the ring
+station and the ring side of the bridge. ``ring_clk`` (4 ns) clocks those
+and is asynchronous to ``core_clk``. The SRAMs' ``rclk`` and ``wclk`` are on
+``core_clk``. Each bank's pipeline registers and each skew accumulator sit
+behind an ICG cell (wrapper ``rrt_clock_gate``), whose test enable is
+``scan_en`` or ``test_mode``.
+
+6.2 Crossings
+-------------
+
+Every crossing goes through ``rrt_synchronizer`` (two flip-flops). The
+register bridge uses a four-phase request and acknowledge handshake, and the
+request and response words stay stable while the request or acknowledge is
+high. The core's initialization-done flag reaches the ring side the same
+way. Crossings are bounded by one core period in the constraints.
+
+6.3 Resets
+----------
+
+Each reset passes through ``rrt_reset_synchronizer``: two flip-flops with
+asynchronous assertion and synchronous release, then two plain flip-flops.
+Assertion is therefore synchronous at the functional flip-flops too, which
+avoids a partial reset when the reset input falls close to a clock edge. The
+third stage clears ``desc*_ready``, the fourth resets the rest, so ready is
+low one cycle before the lanes enter reset and no descriptor is accepted by
+logic in reset. Functional flip-flops use synchronous reset or none, because
+no ASAP7 scan flip-flop has an asynchronous reset. With ``test_mode`` high
+both internal resets are held inactive.
+
+6.4 Modes
+---------
+
+The two modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz, ``scan_en`` and ``test_mode`` are 1, and the chains of the two
+domains never mix, so no lockup latch is needed. Chains 0 to 7 hold the
+``core_clk`` flip-flops and chain 8 the ``ring_clk`` flip-flops. The first
+two stages of each reset synchronizer stay off the chains.
+
+7. Throughput and latency
+=========================
+
+With uniformly drawn flows two lane heads collide with probability 1/8, so
+the sustained rate is 2 x 7/8 + 1 x 1/8 = 1.875 descriptors per cycle against
+the required 1.75. A lane that loses a collision holds two descriptors for
+one cycle and drops ready for that cycle only, so the two-entry buffer keeps
+the lane busy. No other stall exists in normal operation. The hole stall
+occurs only while ``hole_ready`` is held low: at most two reports per cycle
+can be produced for seven cycles after a send, so the steering unit stops
+sending while the 32-entry queue has fewer than 16 free entries.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The first outline is estimated from the cell area after scan and repair and
+the macro area at 48% utilization. About 10,000 scan flip-flops of 0.36 um2
+and 34,000 other cells of 0.10 um2, plus 7% for repair, give about 7,500
+um2 of cells. The 24 macros of 8.36 x 33.6 um give 6,741 um2. Together they
+need 29,670 um2 of core at 48%, which with height 1.6 times width gives a
+core of 136 x 218 um. The outline is fixed from measured areas at RTL
+freeze, and the zone widths are scaled to it.
+
+8.2 Macro columns and zones
+---------------------------
+
+The macros stand in four columns of six, each column two banks of three
+abutting macros, flush with the top and bottom core edges. Six macros take
+201.6 um of the 218 um core height, and the 16 um gap between the two banks
+of a column is a west-to-east channel on every layer. The macro pins lie on
+one edge, on M4. Column A is mirrored (MY, pins east) and column B is not
+(pins west), so both face logic channel 1 between them, which holds the
+pipelines of banks 0 to 3. Columns C and D face channel 2 in the same way,
+for banks 4 to 7. The zones from west to east are listed in the following
+table.
+
+========  ==========  ==========================================
+Zone      Width (um)  Contents
+========  ==========  ==========================================
+West      14.0        lane inputs, steering, verdict return
+A         8.4         banks 0 and 1, mirrored
+Channel 1 26.0        pipelines of banks 0 to 3
+B         8.4         banks 2 and 3
+Centre    12.0        skew unit, core side of the ring bridge
+C         8.4         banks 4 and 5, mirrored
+Channel 2 26.0        pipelines of banks 4 to 7
+D         8.4         banks 6 and 7
+East      24.4        skew unit, hole detector
+========  ==========  ==========================================
+
+The macros block M1 to M4 only, so west-to-east traffic crosses the columns
+on M5 and M6, and read data and write-back stay in the channels on M2 to M5.
+The register ring station and the ``fabric_time`` capture register sit at the
+north edge above the west zone.
+
+8.3 Pins
+--------
+
+Descriptors and verdicts are on the west edge, lane 0 and verdict 0 in the
+upper half, lane 1 and verdict 1 in the lower half. Hole reports and skew
+messages are on the east edge. The ring, ``fabric_time``, the clocks and the
+resets are on the north edge, ``fabric_time`` at its west end. Scan and test
+ports are on the south edge.
+
+8.4 Routing layers
+------------------
+
+Signals use M1 to M7. Every third M7 track, counted from the die's west edge
+on the platform's M7 track grid, carries a routing obstruction across the
+whole outline and is left clear in the LEF abstract, for the chip's own
+buses.
+
+8.5 Power grid
+--------------
+
+The grid is M1 and M2 rails with straps on M8 and M9 only. Via stacks from
+M9 to the rails and to the macros' M4 supply pins lie between the reserved
+M7 tracks. The macro columns cut the rails into five zones, and M8 runs
+parallel to the rails, so every zone gets at least one VDD and one VSS M9
+strap of its own. Further straps per zone follow from the IR budget of 3% per
+rail, with 3 mW per macro at full load.
+
+8.6 Clock tree
+--------------
+
+The core clock root is at the north edge centre. Each SRAM clock pin loads
+25 fF, so a bank's six pins (150 fF) get their own driver as sinks of the
+core tree, balanced to arrive 25 to 30 ps before the bank's registers. The
+early SRAM clock gives the write-data pins their 50 ps hold margin at FF and
+adds to the read path's setup slack.
+
+9. Timing budget
+================
+
+The core period is 888 ps, with 27 ps of setup uncertainty and 5% OCV on
+cells and nets, and 10% on the SRAMs, whose view is typical only. The SRAM
+read is the tightest fixed cost: 218 ps of clock-to-output, 10% derate,
+about 50 ps of wire in the channel, then SEC-DED correction before the read
+register. The W1 loop starts at registers only and holds a five-way state
+select, a 128-to-1 bit select, a 24-bit window compare and the bit set,
+about 18 gate levels. W2 holds the first-zero search over 128 bits, the
+clearing mask from the same prefix tree, a 24-bit add and the 7-bit count
+update. If placed timing shows W2 longer than the period, it is split, the
+hazard history deepens to six and the bits of both packets ahead are merged
+into the view, which still leaves the verdict within eight cycles.
+
+The SLVT share is at most 32% of cells, and LVT is the base flavour for
+flip-flops and the clock tree. The port budgets are the specification's,
+counted from the mean clock arrival at the port registers.

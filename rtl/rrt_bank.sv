@@ -1,0 +1,282 @@
+// ============================================================================
+// rrt_bank.sv    One bank: dispatch, memories, window unit
+// ============================================================================
+
+module rrt_bank
+  import rrt_pkg::*;
+(
+  input  logic                    clock,
+  input  logic                    reset,
+  input  logic                    test_enable,
+
+  // Steering register
+  input  logic [1:0]              dispatch_select,
+  input  packet_t                 lane_0_packet,
+  input  packet_t                 lane_1_packet,
+
+  // Initialization sweep
+  input  logic                    sweep_valid,
+  input  logic [ROW_BITS-1:0]     sweep_row,
+
+  // Error injection
+  input  logic                    inject_armed,
+  input  logic                    inject_start,
+  input  logic [WORD_BITS-1:0]    inject_mask,
+  output logic                    inject_done,
+
+  // Result to the verdict register
+  output logic [RESULT_BITS-1:0]  result,
+
+  // Hole event
+  output logic                    hole_valid,
+  output logic                    hole_lane,
+  output logic [ROW_BITS-1:0]     hole_row,
+  output logic [SEQ_BITS-1:0]     hole_seq,
+  output logic [COUNT_BITS-1:0]   hole_later,
+
+  // Skew sample
+  output logic                    sample_valid,
+  output logic                    sample_lane,
+  output logic [PATH_BITS-1:0]    sample_path,
+  output logic [DELAY_BITS-1:0]   sample_excess,
+
+  // Context errors
+  output logic                    corrected_event,
+  output logic                    uncorrected_event
+);
+
+  logic                    data_clock;
+  logic                    pipeline_enable;
+
+  logic                    dispatch_valid;
+  packet_t                 dispatch_packet;
+  logic                    memory_valid;
+  packet_t                 memory_packet;
+
+  logic [WORD_BITS-1:0]    context_word;
+  logic [WORD_BITS-1:0]    bitmap_low_word;
+  logic [WORD_BITS-1:0]    bitmap_high_word;
+  context_t                corrected_context;
+  logic                    single_error;
+  logic                    double_error;
+
+  logic                    read_valid;
+  packet_t                 read_packet;
+  state_t                  read_state;
+  logic                    read_empty;
+  logic                    read_single_error;
+  logic                    read_double_error;
+
+  logic                    w1_valid;
+  logic                    w2_valid;
+  logic                    w2_lane;
+  logic [ROW_BITS-1:0]     w2_row;
+  logic [PATH_BITS-1:0]    w2_path;
+  logic [DELAY_BITS-1:0]   w2_delay;
+  state_t                  w2_state;
+  logic                    w2_accepted;
+  logic [1:0]              w2_kind;
+  logic [COUNT_BITS-1:0]   w2_released;
+  logic                    w2_hole;
+
+  logic [WORD_BITS-1:0]    encoded_word;
+  logic                    inject_apply;
+  logic                    inject_taken;
+  logic                    writeback_write;
+  logic                    writeback_valid;
+  logic                    writeback_inject;
+  logic [ROW_BITS-1:0]     writeback_row;
+  logic [WORD_BITS-1:0]    writeback_word;
+  logic [WINDOW-1:0]       writeback_bitmap;
+  state_t                  writeback_state;
+  logic [WORD_BITS-1:0]    context_write_data;
+  logic                    copy_1_valid;
+  state_t                  copy_1_state;
+  state_t                  copy_2_state;
+
+  // ==========================================================================
+  // Pipeline clock gate
+  // ==========================================================================
+
+  assign pipeline_enable = (dispatch_select != '0)
+                        || dispatch_valid
+                        || memory_valid
+                        || read_valid
+                        || w1_valid
+                        || w2_valid
+                        || writeback_write
+                        || copy_1_valid
+                        || sweep_valid;
+
+  rrt_clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (pipeline_enable),
+    .test_enable (test_enable),
+    .gated_clock (data_clock)
+  );
+
+  // ==========================================================================
+  // Dispatch register, memory read
+  // ==========================================================================
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      dispatch_valid <= 1'b0;
+      memory_valid   <= 1'b0;
+      read_valid     <= 1'b0;
+    end else begin
+      dispatch_valid <= dispatch_select != '0;
+      memory_valid   <= dispatch_valid;
+      read_valid     <= memory_valid;
+    end
+  end
+
+  always_ff @(posedge data_clock) begin
+    dispatch_packet <= dispatch_select[1] ? lane_1_packet : lane_0_packet;
+    memory_packet   <= dispatch_packet;
+  end
+
+  // Context, bitmap low and bitmap high
+  rrt_sram_128x64 u_context_ram (
+    .clock         (clock),
+    .read_enable   (dispatch_valid),
+    .read_address  (dispatch_packet.row),
+    .read_data     (context_word),
+    .write_enable  (writeback_write),
+    .write_address (writeback_row),
+    .write_data    (context_write_data)
+  );
+
+  rrt_sram_128x64 u_bitmap_low_ram (
+    .clock         (clock),
+    .read_enable   (dispatch_valid),
+    .read_address  (dispatch_packet.row),
+    .read_data     (bitmap_low_word),
+    .write_enable  (writeback_write),
+    .write_address (writeback_row),
+    .write_data    (writeback_bitmap[WORD_BITS-1:0])
+  );
+
+  rrt_sram_128x64 u_bitmap_high_ram (
+    .clock         (clock),
+    .read_enable   (dispatch_valid),
+    .read_address  (dispatch_packet.row),
+    .read_data     (bitmap_high_word),
+    .write_enable  (writeback_write),
+    .write_address (writeback_row),
+    .write_data    (writeback_bitmap[WINDOW-1:WORD_BITS])
+  );
+
+  // ==========================================================================
+  // Correction and read register
+  // ==========================================================================
+
+  rrt_secded_decoder u_secded_decoder (
+    .word         (context_word),
+    .data         (corrected_context),
+    .single_error (single_error),
+    .double_error (double_error)
+  );
+
+  always_ff @(posedge data_clock) begin
+    read_packet              <= memory_packet;
+    read_state.flow_context       <= corrected_context;
+    read_state.bitmap        <= {bitmap_high_word, bitmap_low_word};
+    read_empty               <= (corrected_context.head == '0) && (corrected_context.count == EMPTY_CONTEXT.count);
+    read_single_error        <= single_error;
+    read_double_error        <= double_error;
+  end
+
+  // ==========================================================================
+  // Window unit, W1 and W2
+  // ==========================================================================
+
+  rrt_window u_window (
+    .clock             (clock),
+    .data_clock        (data_clock),
+    .reset             (reset),
+    .read_valid        (read_valid),
+    .read_packet       (read_packet),
+    .read_state        (read_state),
+    .read_empty        (read_empty),
+    .read_single_error (read_single_error),
+    .read_double_error (read_double_error),
+    .writeback_state   (writeback_state),
+    .copy_1_state      (copy_1_state),
+    .copy_2_state      (copy_2_state),
+    .w1_valid          (w1_valid),
+    .w2_valid          (w2_valid),
+    .w2_lane           (w2_lane),
+    .w2_row            (w2_row),
+    .w2_path           (w2_path),
+    .w2_delay          (w2_delay),
+    .w2_state          (w2_state),
+    .w2_accepted       (w2_accepted),
+    .w2_kind           (w2_kind),
+    .w2_released       (w2_released),
+    .w2_hole           (w2_hole),
+    .corrected_event   (corrected_event),
+    .uncorrected_event (uncorrected_event)
+  );
+
+  assign result     = {w2_kind, w2_released, w2_state.flow_context.count};
+  assign hole_valid = w2_hole;
+  assign hole_lane  = w2_lane;
+  assign hole_row   = w2_row;
+  assign hole_seq   = w2_state.flow_context.base;
+  assign hole_later = w2_state.flow_context.count;
+
+  // ==========================================================================
+  // W3: check bits, write-back register, skew sample
+  // ==========================================================================
+
+  rrt_secded_encoder u_secded_encoder (
+    .data (w2_state.flow_context),
+    .word (encoded_word)
+  );
+
+  // The flip mask is used once per arm: the bank holds it taken until the
+  // next write of the control register, because the armed bit falls only a
+  // cycle after the done pulse.
+  assign inject_apply = w2_valid && inject_armed && !inject_taken;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      writeback_write  <= 1'b0;
+      writeback_valid  <= 1'b0;
+      writeback_inject <= 1'b0;
+      inject_taken     <= 1'b0;
+      sample_valid     <= 1'b0;
+      copy_1_valid     <= 1'b0;
+    end else begin
+      writeback_write  <= w2_valid || sweep_valid;
+      writeback_valid  <= w2_valid;
+      writeback_inject <= inject_apply;
+      inject_taken     <= !inject_start && (inject_taken || inject_apply);
+      sample_valid     <= w2_valid && w2_accepted;
+      copy_1_valid     <= writeback_valid;
+    end
+  end
+
+  always_ff @(posedge data_clock) begin
+    writeback_row    <= sweep_valid ? sweep_row : w2_row;
+    writeback_word   <= sweep_valid ? EMPTY_WORD : encoded_word;
+    writeback_bitmap <= sweep_valid ? '0 : w2_state.bitmap;
+    sample_lane      <= w2_lane;
+    sample_path      <= w2_path;
+    sample_excess    <= w2_delay - w2_state.flow_context.minimum_delay;
+  end
+
+  assign inject_done        = writeback_inject;
+  assign context_write_data = writeback_inject ? (writeback_word ^ inject_mask) : writeback_word;
+
+  // Older states for the view select
+  assign writeback_state.flow_context = writeback_word[DATA_BITS-1:0];
+  assign writeback_state.bitmap  = writeback_bitmap;
+
+  always_ff @(posedge data_clock) begin
+    copy_1_state <= writeback_state;
+    copy_2_state <= copy_1_state;
+  end
+
+endmodule

@@ -1,0 +1,119 @@
+// ============================================================================
+// rrt_hole_detector.sv    Hole event merge, report queue and port
+// ============================================================================
+
+module rrt_hole_detector
+  import rrt_pkg::*;
+(
+  input  logic                    clock,
+  input  logic                    reset,
+
+  // Hole events from the W2 registers
+  input  logic [BANKS-1:0]        event_valid,
+  input  logic [BANKS-1:0]        event_lane,
+  input  logic [ROW_BITS-1:0]     event_row   [BANKS],
+  input  logic [SEQ_BITS-1:0]     event_seq   [BANKS],
+  input  logic [COUNT_BITS-1:0]   event_later [BANKS],
+
+  // Report port
+  output logic                    hole_valid,
+  input  logic                    hole_ready,
+  output logic [HOLE_BITS-1:0]    hole_data,
+
+  // Steering stop and counter
+  output logic                    stop,
+  output logic [1:0]              queued
+);
+
+  localparam int DEPTH       = 32;
+  localparam int INDEX_BITS  = 5;
+  localparam int ENTRY_BITS  = FLOW_BITS + SEQ_BITS + COUNT_BITS;
+  localparam int STOP_LEVEL  = DEPTH - 16;
+
+  logic [1:0]              slot_valid;
+  logic [ENTRY_BITS-1:0]   slot_entry [2];
+  logic [1:0]              merged_valid;
+  logic [ENTRY_BITS-1:0]   merged_entry [2];
+
+  logic [ENTRY_BITS-1:0]   entries [DEPTH];
+  logic [INDEX_BITS-1:0]   write_index;
+  logic [INDEX_BITS-1:0]   read_index;
+  logic [INDEX_BITS:0]     used;
+  logic [INDEX_BITS:0]     used_filled;
+  logic                    take;
+  logic                    pop;
+
+  // ==========================================================================
+  // Event merge, one slot per lane
+  // ==========================================================================
+
+  // At most one bank holds a packet of each lane in W2.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      merged_valid[lane] = 1'b0;
+      merged_entry[lane] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (event_valid[bank] && (event_lane[bank] == lane[0])) begin
+          merged_valid[lane] = 1'b1;
+          merged_entry[lane] = merged_entry[lane] | {event_row[bank], BANK_BITS'(bank), event_seq[bank], event_later[bank]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= merged_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    slot_entry <= merged_entry;
+  end
+
+  assign queued = slot_valid;
+
+  // ==========================================================================
+  // Queue, lane 0 first
+  // ==========================================================================
+
+  always_ff @(posedge clock) begin
+    if (slot_valid[0]) begin
+      entries[write_index] <= slot_entry[0];
+    end
+    if (slot_valid[1]) begin
+      entries[write_index + INDEX_BITS'(slot_valid[0])] <= slot_entry[1];
+    end
+  end
+
+  // The port's ready only selects between two prepared outcomes.
+  assign take        = !hole_valid || hole_ready;
+  assign pop         = take && (used != '0);
+  assign used_filled = used + (INDEX_BITS+1)'(slot_valid[0]) + (INDEX_BITS+1)'(slot_valid[1]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_index <= '0;
+      read_index  <= '0;
+      used        <= '0;
+      stop        <= 1'b0;
+      hole_valid  <= 1'b0;
+    end else begin
+      write_index <= write_index + INDEX_BITS'(slot_valid[0]) + INDEX_BITS'(slot_valid[1]);
+      read_index  <= read_index + INDEX_BITS'(pop);
+      used        <= used_filled - (INDEX_BITS+1)'(pop);
+      stop        <= pop ? (used_filled > (INDEX_BITS+1)'(STOP_LEVEL + 1)) : (used_filled > (INDEX_BITS+1)'(STOP_LEVEL));
+      hole_valid  <= !take || (used != '0);
+    end
+  end
+
+  // Report register
+  always_ff @(posedge clock) begin
+    if (pop) begin
+      hole_data <= {entries[read_index], {(HOLE_BITS-ENTRY_BITS){1'b0}}};
+    end
+  end
+
+endmodule

@@ -1,0 +1,204 @@
+// ============================================================================
+// rrt_registers.sv    Core registers, counters and access outcomes
+// ============================================================================
+
+module rrt_registers
+  import rrt_pkg::*;
+(
+  input  logic                   clock,
+  input  logic                   reset,
+
+  // Access from the bridge
+  input  logic                   access_valid,
+  input  logic                   access_write,
+  input  logic [7:0]             access_address,
+  input  logic [31:0]            access_write_data,
+  output logic                   response_valid,
+  output logic                   response_error,
+  output logic [31:0]            response_read_data,
+
+  // State of the core
+  input  logic                   initialized,
+
+  // Settings
+  output logic [2:0]             skew_samples_log2,
+  output logic                   skew_clear,
+  output logic [BANKS-1:0]       inject_armed,
+  output logic                   inject_start,
+  output logic [WORD_BITS-1:0]   inject_mask,
+  input  logic [BANKS-1:0]       inject_done,
+
+  // Events
+  input  logic                   verdict0_valid,
+  input  logic [1:0]             verdict0_kind,
+  input  logic                   verdict1_valid,
+  input  logic [1:0]             verdict1_kind,
+  input  logic [BANKS-1:0]       corrected,
+  input  logic [BANKS-1:0]       uncorrected,
+  input  logic [1:0]             holes_queued,
+  input  logic                   collision,
+  input  logic [1:0]             skew_lost
+);
+
+  localparam int COUNTERS = 9;
+
+  localparam int IN_ORDER      = 0;
+  localparam int OUT_OF_ORDER  = 1;
+  localparam int DUPLICATE     = 2;
+  localparam int BEYOND_WINDOW = 3;
+  localparam int CORRECTED     = 4;
+  localparam int UNCORRECTED   = 5;
+  localparam int HOLES         = 6;
+  localparam int COLLISIONS    = 7;
+  localparam int SKEW_LOST     = 8;
+
+  logic [31:0]           mask_high;
+  logic [31:0]           mask_low;
+  logic                  armed;
+  logic [BANK_BITS-1:0]  armed_bank;
+
+  logic [3:0]            increment [COUNTERS];
+  logic [31:0]           counter   [COUNTERS];
+
+  logic                  known;
+  logic                  writable;
+  logic                  error;
+  logic                  write_effect;
+  logic [31:0]           read_data;
+
+  // ==========================================================================
+  // Decode
+  // ==========================================================================
+
+  always_comb begin
+    known     = 1'b1;
+    writable  = 1'b0;
+    read_data = '0;
+    case (access_address)
+      ADDRESS_ID:                  read_data = BLOCK_ID;
+      ADDRESS_STATUS:              read_data = {31'd0, initialized};
+      ADDRESS_SKEW_SAMPLES_LOG2: begin
+        read_data = {29'd0, skew_samples_log2};
+        writable  = 1'b1;
+      end
+      ADDRESS_INJECT_MASK_HIGH: begin
+        read_data = mask_high;
+        writable  = 1'b1;
+      end
+      ADDRESS_INJECT_MASK_LOW: begin
+        read_data = mask_low;
+        writable  = 1'b1;
+      end
+      ADDRESS_INJECT_CONTROL: begin
+        read_data = {28'd0, armed, armed_bank};
+        writable  = 1'b1;
+      end
+      ADDRESS_HOLE_THRESHOLD:      read_data = '0;
+      ADDRESS_COUNT_IN_ORDER:      read_data = counter[IN_ORDER];
+      ADDRESS_COUNT_OUT_OF_ORDER:  read_data = counter[OUT_OF_ORDER];
+      ADDRESS_COUNT_DUPLICATE:     read_data = counter[DUPLICATE];
+      ADDRESS_COUNT_BEYOND_WINDOW: read_data = counter[BEYOND_WINDOW];
+      ADDRESS_COUNT_CORRECTED:     read_data = counter[CORRECTED];
+      ADDRESS_COUNT_UNCORRECTED:   read_data = counter[UNCORRECTED];
+      ADDRESS_COUNT_HOLES:         read_data = counter[HOLES];
+      ADDRESS_COUNT_COLLISIONS:    read_data = counter[COLLISIONS];
+      ADDRESS_COUNT_SKEW_LOST:     read_data = counter[SKEW_LOST];
+      default:                     known     = 1'b0;
+    endcase
+  end
+
+  assign error        = !initialized || !known || (access_write && !writable);
+  assign write_effect = access_valid && access_write && !error;
+
+  // ==========================================================================
+  // Response
+  // ==========================================================================
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= access_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (access_valid) begin
+      response_error     <= error;
+      response_read_data <= error ? '0 : read_data;
+    end
+  end
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      skew_samples_log2 <= SKEW_SAMPLES_LOG2_DEFAULT;
+      skew_clear        <= 1'b0;
+      inject_start      <= 1'b0;
+      mask_high         <= '0;
+      mask_low          <= '0;
+      armed             <= 1'b0;
+      armed_bank        <= '0;
+    end else begin
+      skew_clear   <= write_effect && (access_address == ADDRESS_SKEW_SAMPLES_LOG2);
+      inject_start <= write_effect && (access_address == ADDRESS_INJECT_CONTROL);
+      if (write_effect && (access_address == ADDRESS_SKEW_SAMPLES_LOG2)) begin
+        skew_samples_log2 <= access_write_data[2:0];
+      end
+      if (write_effect && (access_address == ADDRESS_INJECT_MASK_HIGH)) begin
+        mask_high <= access_write_data;
+      end
+      if (write_effect && (access_address == ADDRESS_INJECT_MASK_LOW)) begin
+        mask_low <= access_write_data;
+      end
+      if (write_effect && (access_address == ADDRESS_INJECT_CONTROL)) begin
+        armed      <= access_write_data[3];
+        armed_bank <= access_write_data[2:0];
+      end else if (inject_done != '0) begin
+        armed <= 1'b0;
+      end
+    end
+  end
+
+  assign inject_armed = armed ? (BANKS'(1) << armed_bank) : '0;
+  assign inject_mask  = {mask_high, mask_low};
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  function automatic logic [3:0] ones(input logic [BANKS-1:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int index = 0; index < BANKS; index++) begin
+      total = total + 4'(bits[index]);
+    end
+    return total;
+  endfunction
+
+  always_comb begin
+    increment[IN_ORDER]      = 4'(verdict0_valid && (verdict0_kind == KIND_IN_ORDER))      + 4'(verdict1_valid && (verdict1_kind == KIND_IN_ORDER));
+    increment[OUT_OF_ORDER]  = 4'(verdict0_valid && (verdict0_kind == KIND_OUT_OF_ORDER))  + 4'(verdict1_valid && (verdict1_kind == KIND_OUT_OF_ORDER));
+    increment[DUPLICATE]     = 4'(verdict0_valid && (verdict0_kind == KIND_DUPLICATE))     + 4'(verdict1_valid && (verdict1_kind == KIND_DUPLICATE));
+    increment[BEYOND_WINDOW] = 4'(verdict0_valid && (verdict0_kind == KIND_BEYOND_WINDOW)) + 4'(verdict1_valid && (verdict1_kind == KIND_BEYOND_WINDOW));
+    increment[CORRECTED]     = ones(corrected);
+    increment[UNCORRECTED]   = ones(uncorrected);
+    increment[HOLES]         = 4'(holes_queued[0]) + 4'(holes_queued[1]);
+    increment[COLLISIONS]    = 4'(collision);
+    increment[SKEW_LOST]     = 4'(skew_lost[0]) + 4'(skew_lost[1]);
+  end
+
+  always_ff @(posedge clock) begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (reset) begin
+        counter[index] <= '0;
+      end else begin
+        counter[index] <= counter[index] + 32'(increment[index]);
+      end
+    end
+  end
+
+endmodule

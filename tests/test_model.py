@@ -1,0 +1,256 @@
+# =============================================================================
+# test_model.py    Unit tests of the tracker reference model
+# =============================================================================
+
+import random
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+import rrt_model as rrt
+from rrt_model import Descriptor, HoleReport, Kind, ReadySchedule, Tracker
+
+# Run with --wrong to check that a wrong expectation is caught.
+WRONG = "--wrong" in sys.argv
+if WRONG:
+    sys.argv.remove("--wrong")
+
+
+def offers(*packets, path=40, delay=0):
+    """(launch, flow, seq) triples, or with a fourth item the send time."""
+    result = []
+    for handle, packet in enumerate(packets):
+        launch, flow, seq = packet[:3]
+        send_time = packet[3] if len(packet) > 3 else -delay
+        result.append((launch, Descriptor(flow, seq, path, send_time & 0xFFFFFFFF, handle)))
+    return result
+
+
+def verdicts(result, lane=0):
+    return [(record.verdict.kind, record.verdict.released, record.verdict.held)
+            for record in result.lanes[lane]]
+
+
+def holes(result):
+    return [report for _, report in result.holes]
+
+
+# =============================================================================
+# Design review cases
+# =============================================================================
+
+class ReviewCases(unittest.TestCase):
+    def test_repeated_advance_one_cycle_behind(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 5, 9), (1, 5, 11), (2, 5, 12), (3, 5, 13)), []])
+        result = tracker.run_segment([offers((0, 5, 10), (1, 5, 14)), []])
+        self.assertEqual(result.lanes[0][1].send_edge - result.lanes[0][0].send_edge, 1)
+        expected_second = (Kind.IN_ORDER, 3 if WRONG else 0, 0)
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 3, 0), expected_second])
+        self.assertEqual(holes(result), [])
+
+    def test_stop_point_hole_reported_once(self):
+        tracker = Tracker()
+        first = tracker.run_segment([offers((0, 5, 9), (1, 5, 11), (2, 5, 12), (3, 5, 13),
+                                            (4, 5, 15), (5, 5, 16), (6, 5, 17)), []])
+        self.assertEqual(holes(first), [HoleReport(5, 10, 3)])
+        result = tracker.run_segment([offers((0, 5, 10), (1, 5, 18)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 3, 3), (Kind.OUT_OF_ORDER, 0, 4)])
+        self.assertEqual(holes(result), [HoleReport(5, 14, 3)])
+
+    def test_in_order_stream_at_line_rate(self):
+        tracker = Tracker()
+        result = tracker.run_segment([offers(*[(0, 3, seq) for seq in range(200)]), []])
+        self.assertEqual(set(verdicts(result)), {(Kind.IN_ORDER, 0, 0)})
+        sends = [record.send_edge for record in result.lanes[0]]
+        self.assertEqual(sends, list(range(1, 201)))
+        self.assertEqual(holes(result), [])
+
+    def test_state_sources_at_every_distance(self):
+        for distance in range(1, 7):
+            tracker = Tracker()
+            packets = [(distance * index, 21, seq) for index, seq in enumerate((4, 6, 5, 7, 8, 6))]
+            result = tracker.run_segment([offers(*packets), []])
+            self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0), (Kind.OUT_OF_ORDER, 0, 1),
+                                                (Kind.IN_ORDER, 1, 0), (Kind.IN_ORDER, 0, 0),
+                                                (Kind.IN_ORDER, 0, 0), (Kind.DUPLICATE, 0, 0)])
+
+    def test_bit_of_the_packet_ahead_kept(self):
+        tracker = Tracker()
+        result = tracker.run_segment([offers((0, 22, 4), (1, 22, 5), (2, 22, 6), (3, 22, 7),
+                                             (4, 22, 5)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0)] * 4 + [(Kind.DUPLICATE, 0, 0)])
+
+    def test_minimum_delay_one_cycle_ahead(self):
+        tracker = Tracker()
+        tracker.register_write(rrt.SKEW_SAMPLES_LOG2, 0)
+        lane = [(0, 9, 0, -500), (100, 9, 1, -400), (101, 9, 2, -450), (103, 9, 3, -420)]
+        descriptors = [(launch, Descriptor(flow, seq, path, send & 0xFFFFFFFF, path))
+                       for path, (launch, flow, seq, send) in enumerate(lane)]
+        result = tracker.run_segment([descriptors, []], fabric_rate=0)
+        excess = {message.path: message.mean for _, message in result.skew}
+        self.assertEqual(excess, {0: 0, 1: 0, 2: 50, 3: 20})
+
+    def test_reset_leaves_flows_empty(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 17, 1000), (1, 17, 1001)), []])
+        tracker.core_reset()
+        tracker.initialization_done()
+        result = tracker.run_segment([offers((0, 17, 1002), (1, 17, 1003)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0)] * 2)
+
+    def test_full_hole_queue_loses_nothing(self):
+        tracker = Tracker()
+        packets = [(0, flow, seq) for flow in range(0, 200, 2) for seq in (102, 103, 104)]
+        result = tracker.run_segment([offers(*[(0, flow, 100) for flow in range(0, 200, 2)]), []])
+        result = tracker.run_segment([offers(*packets), []], hole_ready=ReadySchedule(until=1000),
+                                     loose=True)
+        self.assertEqual(holes(result), [HoleReport(flow, 101, 3) for flow in range(0, 200, 2)])
+
+    def test_double_error_recovery(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 6, 99), (10, 6, 102), (20, 6, 105)), []])
+        tracker.register_write(rrt.INJECT_MASK_LOW, 0x0000_0009)
+        tracker.register_write(rrt.INJECT_CONTROL, 0x8 | 6)
+        tracker.run_segment([offers((0, 6, 102)), []])
+        self.assertEqual(tracker.register_read(rrt.INJECT_CONTROL).data, 6)
+        result = tracker.run_segment([offers((0, 6, 101), (1, 6, 101), (2, 6, 102), (3, 6, 103),
+                                             (4, 6, 104), (5, 6, 105)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0), (Kind.DUPLICATE, 0, 0)]
+                         + [(Kind.IN_ORDER, 0, 0)] * 4)
+        self.assertEqual(tracker.register_read(rrt.COUNT_UNCORRECTED).data, 1)
+
+    def test_single_error_corrected(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 6, 99), (10, 6, 102), (20, 6, 105)), []])
+        tracker.register_write(rrt.INJECT_MASK_HIGH, 1 << 28)
+        tracker.register_write(rrt.INJECT_CONTROL, 0x8 | 6)
+        tracker.run_segment([offers((0, 6, 102)), []])
+        result = tracker.run_segment([offers((0, 6, 101), (10, 6, 100)), []])
+        self.assertEqual(verdicts(result), [(Kind.OUT_OF_ORDER, 0, 3), (Kind.IN_ORDER, 2, 1)])
+        self.assertEqual(tracker.register_read(rrt.COUNT_CORRECTED).data, 1)
+
+    def test_forwarded_packet_hides_error(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 6, 99)), []])
+        tracker.register_write(rrt.INJECT_MASK_LOW, 0x3)
+        tracker.register_write(rrt.INJECT_CONTROL, 0x8 | 6)
+        tracker.run_segment([offers((0, 6, 99), (2, 6, 101)), []])
+        result = tracker.run_segment([offers((0, 6, 100)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 1, 0)])
+        self.assertEqual(tracker.register_read(rrt.COUNT_UNCORRECTED).data, 0)
+
+
+# =============================================================================
+# Specification cases
+# =============================================================================
+
+class SpecificationCases(unittest.TestCase):
+    def test_latency_and_transfer(self):
+        tracker = Tracker()
+        result = tracker.run_segment([offers((3, 1, 7)), []])
+        record = result.lanes[0][0]
+        self.assertEqual((record.transfer_edge, record.send_edge, record.verdict_edge), (3, 4, 11))
+
+    def test_collision_order(self):
+        tracker = Tracker()
+        lane0 = offers((0, 8, 1), (0, 16, 1), (0, 24, 1))
+        lane1 = offers((0, 32, 1), (0, 40, 1), (0, 48, 1))
+        result = tracker.run_segment([lane0, lane1])
+        sends = [[record.send_edge for record in records] for records in result.lanes]
+        self.assertEqual(sends, [[1, 3, 5], [2, 4, 6]])
+        self.assertEqual(tracker.register_read(rrt.COUNT_COLLISIONS).data, 5)
+
+    def test_same_flow_on_both_lanes(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 4, 3)), []])
+        result = tracker.run_segment([offers((0, 4, 5)), offers((0, 4, 4))])
+        self.assertEqual(verdicts(result, 0), [(Kind.OUT_OF_ORDER, 0, 1)])
+        self.assertEqual(verdicts(result, 1), [(Kind.IN_ORDER, 1, 0)])
+
+    def test_window_edges(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 2, 999)), []])
+        base = 1000
+        packets = [(0, 2, (base + offset) % rrt.SEQ_MODULUS)
+                   for offset in (127, 128, (1 << 23) - 1, 1 << 23)]
+        result = tracker.run_segment([offers(*[(index * 10, *packet[1:])
+                                               for index, packet in enumerate(packets)]), []])
+        kinds = [kind for kind, _, _ in verdicts(result)]
+        self.assertEqual(kinds, [Kind.OUT_OF_ORDER, Kind.BEYOND_WINDOW, Kind.BEYOND_WINDOW,
+                                 Kind.DUPLICATE])
+
+    def test_stale_far_edge(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 3, 99), *[(0, 3, 100 + k) for k in range(1, 128)]), []])
+        result = tracker.run_segment([offers((0, 3, 100), (1, 3, 228), (10, 3, 228)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 127, 0), (Kind.BEYOND_WINDOW, 0, 0),
+                                            (Kind.IN_ORDER, 0, 0)])
+
+    def test_empty_flow_one_cycle_apart(self):
+        tracker = Tracker()
+        result = tracker.run_segment([offers((0, 11, 100), (1, 11, 103), (2, 11, 101)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0), (Kind.OUT_OF_ORDER, 0, 1),
+                                            (Kind.IN_ORDER, 0, 1)])
+
+    def test_hole_after_advance_reported_once(self):
+        tracker = Tracker()
+        first = tracker.run_segment([offers((0, 12, 9), (5, 12, 12), (10, 12, 13), (15, 12, 14)), []])
+        result = tracker.run_segment([offers((0, 12, 10), (1, 12, 15)), []])
+        self.assertEqual(holes(first) + holes(result), [HoleReport(12, 10, 3), HoleReport(12, 11, 3)])
+
+    def test_sequence_wrap(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 13, 0xFFFFFD)), []])
+        result = tracker.run_segment([offers((0, 13, 0xFFFFFF), (1, 13, 0x000000),
+                                             (2, 13, 0xFFFFFE), (3, 13, 0x000001)), []])
+        self.assertEqual(verdicts(result), [(Kind.OUT_OF_ORDER, 0, 1), (Kind.OUT_OF_ORDER, 0, 2),
+                                            (Kind.IN_ORDER, 2, 0), (Kind.IN_ORDER, 0, 0)])
+
+    def test_delay_limits(self):
+        self.assertEqual(rrt.packet_delay(100, 200), 0)
+        self.assertEqual(rrt.packet_delay(5, 0xFFFFFFF0), 21)
+        self.assertEqual(rrt.packet_delay(1 << 20, 0), rrt.DELAY_LIMIT)
+
+    def test_two_samples_of_one_path(self):
+        tracker = Tracker()
+        tracker.register_write(rrt.SKEW_SAMPLES_LOG2, 1)
+        tracker.run_segment([offers((0, 0, 1)), offers((0, 1, 1))], fabric_rate=0)
+        lane0 = [(0, Descriptor(0, 2, 7, (-10) & 0xFFFFFFFF)), (40, Descriptor(0, 3, 7, (-30) & 0xFFFFFFFF))]
+        lane1 = [(40, Descriptor(1, 2, 7, (-50) & 0xFFFFFFFF)), (100, Descriptor(1, 3, 7, (-90) & 0xFFFFFFFF))]
+        result = tracker.run_segment([lane0, lane1], fabric_rate=0)
+        estimates = [(message.mean, message.largest) for _, message in result.skew]
+        self.assertEqual(estimates, [(20, 30), (70, 90)])
+
+    def test_register_outcomes(self):
+        tracker = Tracker()
+        self.assertEqual(tracker.register_read(rrt.ID).data, rrt.IDENTIFIER)
+        self.assertTrue(tracker.register_write(rrt.HOLE_THRESHOLD_REG, 5).error)
+        self.assertTrue(tracker.register_read(0x07).error)
+        self.assertEqual(tracker.register_write(rrt.SKEW_SAMPLES_LOG2, 0xFFFFFFFF).error, False)
+        self.assertEqual(tracker.register_read(rrt.SKEW_SAMPLES_LOG2).data, 7)
+        tracker.core_reset()
+        self.assertTrue(tracker.register_read(rrt.STATUS).error)
+        tracker.initialization_done()
+        self.assertEqual(tracker.register_read(rrt.SKEW_SAMPLES_LOG2).data, 4)
+
+    def test_ring_station(self):
+        tracker = Tracker()
+        passed = tracker.ring_frame(rrt.ring_header(rrt.ID, hops=3), 0x1234)
+        self.assertEqual((passed.kind, passed.header), ("pass", rrt.ring_header(rrt.ID, hops=2)))
+        response = tracker.ring_frame(rrt.ring_header(rrt.ID), 0)
+        self.assertEqual((response.header, response.data), (0x8000, rrt.IDENTIFIER))
+
+    def test_uniform_throughput(self):
+        generator = random.Random(5)
+        tracker = Tracker()
+        lanes = [[(0, Descriptor(generator.randrange(1024), index, 40)) for index in range(3000)]
+                 for _ in range(2)]
+        result = tracker.run_segment(lanes)
+        self.assertGreaterEqual(result.descriptors_per_cycle, 1.75)
+
+
+if __name__ == "__main__":
+    unittest.main()
