@@ -107,10 +107,11 @@ effect (section 10.4).
 
 ``ring_rst_n`` resets only the ring station and the ring side of the register
 bridge. ``ring_out_valid`` is low from the third ``ring_clk`` edge after
-``ring_rst_n`` falls until four edges after it rises. During that time
-``ring_in`` is ignored. After release the station discards beats up to and
-including the next idle beat (section 10.1), so a frame that began before the
-release is dropped and a frame that starts after an idle beat is served. Core
+``ring_rst_n`` falls until at least four edges after it rises. ``ring_in`` is
+ignored until the third edge after ``ring_rst_n`` rises. From then the
+station discards beats up to and including the next idle beat (section 10.1),
+so a frame that began before the release is dropped and a frame that starts
+after an idle beat is served. Core
 traffic, core registers and counters are not affected by a ring reset, and an
 access that the core had already started completes in the core and is not
 answered.
@@ -268,7 +269,8 @@ the count after the packet for every kind.
 When the previous packet sent to the same bank, in the cycle just before,
 belongs to the same flow, the packet's window tests (rules 2 and 3) take its
 offset from the older base, the base from before that previous packet, or
-that packet's own sequence number if it found the flow empty. A packet whose
+that packet's own sequence number if it found the flow empty or its state
+damaged. A packet whose
 offset from the older base is 2\ :sup:`23` or more is a duplicate, and one
 whose offset is 128 to 2\ :sup:`23` - 1 is beyond window, even if it lies
 inside the window of the newer base. Marks between the older and the newer
@@ -338,7 +340,7 @@ which sending stops and resumes is free within these rules.
 9.1 Accumulation
 ----------------
 
-Every accepted packet whose path is below ``PATHS`` (32 in this build)
+Every accepted packet whose path is below ``PATHS`` (24 in this build)
 gives a skew sample of its path: the excess of section 6.2. Paths from
 ``PATHS`` to 63 are ignored. Each path sums its samples, keeps the largest
 and counts them. When the count reaches 2\ :sup:`n`, where *n* is
@@ -350,8 +352,9 @@ the first of the next.
 Each path keeps one estimate waiting to leave, and an estimate on the port
 and not yet transferred counts as waiting. An estimate formed while the
 path's previous one is still waiting is lost and counted in
-``COUNT_SKEW_LOST``. With ``skew_ready`` high and *n* of 1 or more, no
-estimate is lost.
+``COUNT_SKEW_LOST``. Waiting paths are served in turn, so with ``skew_ready``
+high an estimate is lost only when paths complete estimates faster than one
+per cycle, which small values of *n* allow.
 
 9.2 Message word
 ----------------
@@ -428,7 +431,7 @@ Address  Name                    Access  Reset        Function
 0x14     ``COUNT_CORRECTED``     RO      0            single-bit context errors corrected
 0x15     ``COUNT_UNCORRECTED``   RO      0            double-bit context errors detected
 0x16     ``COUNT_HOLES``         RO      0            hole reports queued
-0x17     ``COUNT_COLLISIONS``    RO      0            cycles in which both lanes' oldest descriptors went to one bank
+0x17     ``COUNT_COLLISIONS``    RO      0            sends at which one lane waited for the other's bank
 0x18     ``COUNT_SKEW_LOST``     RO      0            skew estimates lost
 =======  ======================  ======  ===========  =======================================================
 
@@ -470,5 +473,5 @@ Counter read during traffic                       The value at one cycle of the 
 Injection armed while the bank is writing         Applies to the first write after the arm takes effect; which one is free
 ``SKEW_SAMPLES_LOG2`` written during traffic      Takes effect at one cycle of the access; samples of that cycle may fall either side
 Ring reset during an access                       The core completes the access; no response is sent
-Core reset during an access                       The access completes after initialization, with error set
+Core reset during an access                       The access completes once the core leaves reset, with error set
 ================================================  ===============================================================

@@ -51,8 +51,14 @@ Clock and reset          ``rrt_clock_gate``, ``rrt_synchronizer``,          \-  
                          ``rrt_reset_synchronizer``
 =======================  =================================================  =======  =====================================================
 
-The parameter ``PATHS`` (24 to 40, default 32) sets the number of skew
-accumulators. It moves area most and does not affect throughput.
+The parameter ``PATHS`` (24 to 40 accepted) sets the number of skew
+accumulators. It moves area most and does not affect throughput. The first
+synthesis gave about 78,500 logic cells at 24 paths, 83,800 at 32 and 88,800
+at 40, so no accepted value comes near the 50,000 cells first planned, and
+``PATHS`` is set to 24, the nearest. The planned size is corrected to the
+measured one rather than met by removing function. A bank alone needs about
+1,460 flip-flops for its pipeline and forwarding copies of the 192-bit state,
+against the 3,000 cells first estimated for the whole bank.
 
 3. Pipeline
 ===========

@@ -12,7 +12,7 @@ from enum import IntEnum
 # Sizes and timing
 # =============================================================================
 
-PATHS            = 32
+PATHS            = 24
 FLOWS            = 1024
 BANKS            = 8
 WINDOW           = 128

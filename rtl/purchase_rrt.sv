@@ -5,7 +5,7 @@
 module purchase_rrt
   import rrt_pkg::*;
 #(
-  parameter int PATHS = 32
+  parameter int PATHS = 24
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -139,6 +139,7 @@ module purchase_rrt
     .send_bank        (send_bank),
     .send_packet      (send_packet),
     .send_handle      (send_handle),
+    .send_seq         (send_seq),
     .sweep_valid      (sweep_valid),
     .sweep_row        (sweep_row),
     .initialized      (initialized),
@@ -198,9 +199,6 @@ module purchase_rrt
   // ==========================================================================
   // Verdicts
   // ==========================================================================
-
-  assign send_seq[0] = send_packet[0].seq;
-  assign send_seq[1] = send_packet[1].seq;
 
   rrt_verdict_return u_verdict_return (
     .clock          (core_clk),

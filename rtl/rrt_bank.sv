@@ -179,12 +179,12 @@ module rrt_bank
   );
 
   always_ff @(posedge data_clock) begin
-    read_packet              <= memory_packet;
-    read_state.flow_context       <= corrected_context;
-    read_state.bitmap        <= {bitmap_high_word, bitmap_low_word};
-    read_empty               <= (corrected_context.head == '0) && (corrected_context.count == EMPTY_CONTEXT.count);
-    read_single_error        <= single_error;
-    read_double_error        <= double_error;
+    read_packet             <= memory_packet;
+    read_state.flow_context <= corrected_context;
+    read_state.bitmap       <= {bitmap_high_word, bitmap_low_word};
+    read_empty              <= (corrected_context.head == '0) && (corrected_context.count == EMPTY_COUNT);
+    read_single_error       <= single_error;
+    read_double_error       <= double_error;
   end
 
   // ==========================================================================
@@ -272,7 +272,7 @@ module rrt_bank
 
   // Older states for the view select
   assign writeback_state.flow_context = writeback_word[DATA_BITS-1:0];
-  assign writeback_state.bitmap  = writeback_bitmap;
+  assign writeback_state.bitmap       = writeback_bitmap;
 
   always_ff @(posedge data_clock) begin
     copy_1_state <= writeback_state;

@@ -25,17 +25,21 @@ module rrt_hole_detector
   output logic [1:0]              queued
 );
 
-  localparam int DEPTH       = 32;
-  localparam int INDEX_BITS  = 5;
-  localparam int ENTRY_BITS  = FLOW_BITS + SEQ_BITS + COUNT_BITS;
-  localparam int STOP_LEVEL  = DEPTH - 16;
+  localparam int DEPTH      = 32;
+  localparam int INDEX_BITS = 5;
+  localparam int ENTRY_BITS = FLOW_BITS + SEQ_BITS + COUNT_BITS;
+  localparam int STOP_LEVEL = DEPTH - 16;
 
   logic [1:0]              slot_valid;
-  logic [ENTRY_BITS-1:0]   slot_entry [2];
+  logic [ENTRY_BITS-1:0]   slot_entry   [2];
   logic [1:0]              merged_valid;
   logic [ENTRY_BITS-1:0]   merged_entry [2];
 
-  logic [ENTRY_BITS-1:0]   entries [DEPTH];
+  logic [ENTRY_BITS-1:0]   entries      [2][DEPTH/2];
+  logic [1:0]              half_write;
+  logic [ENTRY_BITS-1:0]   half_entry   [2];
+  logic [INDEX_BITS-2:0]   half_index   [2];
+  logic [INDEX_BITS-1:0]   second_index;
   logic [INDEX_BITS-1:0]   write_index;
   logic [INDEX_BITS-1:0]   read_index;
   logic [INDEX_BITS:0]     used;
@@ -70,7 +74,9 @@ module rrt_hole_detector
   end
 
   always_ff @(posedge clock) begin
-    slot_entry <= merged_entry;
+    for (int lane = 0; lane < 2; lane++) begin
+      slot_entry[lane] <= merged_entry[lane];
+    end
   end
 
   assign queued = slot_valid;
@@ -79,20 +85,43 @@ module rrt_hole_detector
   // Queue, lane 0 first
   // ==========================================================================
 
-  always_ff @(posedge clock) begin
-    if (slot_valid[0]) begin
-      entries[write_index] <= slot_entry[0];
-    end
-    if (slot_valid[1]) begin
-      entries[write_index + INDEX_BITS'(slot_valid[0])] <= slot_entry[1];
+  // The queue is kept as two halves, even and odd positions. The two reports
+  // of one cycle take consecutive positions, so each half is written at most
+  // once per cycle and needs a single write port.
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_write[half] = 1'b0;
+      half_entry[half] = slot_entry[1];
+      half_index[half] = second_index[INDEX_BITS-1:1];
+      if (slot_valid[0] && (write_index[0] == half[0])) begin
+        half_write[half] = 1'b1;
+        half_entry[half] = slot_entry[0];
+        half_index[half] = write_index[INDEX_BITS-1:1];
+      end else if (slot_valid[1] && (second_index[0] == half[0])) begin
+        half_write[half] = 1'b1;
+      end
     end
   end
 
-  // The port's ready only selects between two prepared outcomes.
+  assign second_index = write_index + INDEX_BITS'(slot_valid[0]);
+
+  always_ff @(posedge clock) begin
+    for (int half = 0; half < 2; half++) begin
+      for (int entry = 0; entry < DEPTH / 2; entry++) begin
+        if (half_write[half] && (half_index[half] == (INDEX_BITS-1)'(entry))) begin
+          entries[half][entry] <= half_entry[half];
+        end
+      end
+    end
+  end
+
+  // Report register and occupancy
   assign take        = !hole_valid || hole_ready;
   assign pop         = take && (used != '0);
   assign used_filled = used + (INDEX_BITS+1)'(slot_valid[0]) + (INDEX_BITS+1)'(slot_valid[1]);
 
+  // A descriptor sent at edge m writes its report at edge m + 7, so with
+  // sending stopped above 16 used entries at most 16 more can still arrive.
   always_ff @(posedge clock) begin
     if (reset) begin
       write_index <= '0;
@@ -109,10 +138,9 @@ module rrt_hole_detector
     end
   end
 
-  // Report register
   always_ff @(posedge clock) begin
     if (pop) begin
-      hole_data <= {entries[read_index], {(HOLE_BITS-ENTRY_BITS){1'b0}}};
+      hole_data <= {entries[read_index[0]][read_index[INDEX_BITS-1:1]], {(HOLE_BITS-ENTRY_BITS){1'b0}}};
     end
   end
 

@@ -66,13 +66,9 @@ package rrt_pkg;
   } context_t;
 
   // Head 0 with count 127 cannot occur, because every mark lies at or below head.
-  localparam context_t EMPTY_CONTEXT = '{
-    reported:      1'b0,
-    minimum_delay: '0,
-    count:         7'd127,
-    head:          '0,
-    base:          '0
-  };
+  localparam logic [COUNT_BITS-1:0] EMPTY_COUNT = 7'd127;
+
+  localparam context_t EMPTY_CONTEXT = {1'b0, {DELAY_BITS{1'b0}}, EMPTY_COUNT, {COUNT_BITS{1'b0}}, {SEQ_BITS{1'b0}}};
 
   localparam int HOLE_THRESHOLD_DEFAULT = 3;
 
@@ -146,40 +142,42 @@ package rrt_pkg;
     return ones;
   endfunction
 
-  function automatic logic [DATA_BITS-1:0][CHECK_BITS-1:0] secded_columns();
-    logic [DATA_BITS-1:0][CHECK_BITS-1:0] columns;
-    int                                   found;
+  function automatic logic [DATA_BITS*CHECK_BITS-1:0] secded_columns();
+    logic [DATA_BITS*CHECK_BITS-1:0] columns;
+    int                              found;
     columns = '0;
     found   = 0;
     for (int weight = 3; weight <= 7; weight += 2) begin
       for (int value = 0; value < 128; value++) begin
         if (weight_of(value[CHECK_BITS-1:0]) == weight) begin
-          columns[found] = value[CHECK_BITS-1:0];
-          found          = found + 1;
+          columns[found*CHECK_BITS +: CHECK_BITS] = value[CHECK_BITS-1:0];
+          found = found + 1;
         end
       end
     end
     return columns;
   endfunction
 
-  localparam logic [DATA_BITS-1:0][CHECK_BITS-1:0] SECDED_COLUMNS = secded_columns();
+  // Column of data bit d at [d*7 +: 7]
+  localparam logic [DATA_BITS*CHECK_BITS-1:0] SECDED_COLUMNS = secded_columns();
 
-  function automatic logic [CHECK_BITS-1:0][DATA_BITS-1:0] secded_rows();
-    logic [CHECK_BITS-1:0][DATA_BITS-1:0] rows;
+  function automatic logic [CHECK_BITS*DATA_BITS-1:0] secded_rows();
+    logic [CHECK_BITS*DATA_BITS-1:0] rows;
     for (int check = 0; check < CHECK_BITS; check++) begin
       for (int data = 0; data < DATA_BITS; data++) begin
-        rows[check][data] = SECDED_COLUMNS[data][check];
+        rows[check*DATA_BITS + data] = SECDED_COLUMNS[data*CHECK_BITS + check];
       end
     end
     return rows;
   endfunction
 
-  localparam logic [CHECK_BITS-1:0][DATA_BITS-1:0] SECDED_ROWS = secded_rows();
+  // Data bits covered by check bit c at [c*57 +: 57]
+  localparam logic [CHECK_BITS*DATA_BITS-1:0] SECDED_ROWS = secded_rows();
 
   function automatic logic [CHECK_BITS-1:0] secded_check(input logic [DATA_BITS-1:0] data);
     logic [CHECK_BITS-1:0] check;
     for (int row = 0; row < CHECK_BITS; row++) begin
-      check[row] = ^(data & SECDED_ROWS[row]);
+      check[row] = ^(data & SECDED_ROWS[row*DATA_BITS +: DATA_BITS]);
     end
     return check;
   endfunction

@@ -57,6 +57,8 @@ module rrt_registers
   logic                  armed;
   logic [BANK_BITS-1:0]  armed_bank;
 
+  logic [3:0]            lane_0_kinds;
+  logic [3:0]            lane_1_kinds;
   logic [3:0]            increment [COUNTERS];
   logic [31:0]           counter   [COUNTERS];
 
@@ -179,11 +181,15 @@ module rrt_registers
     return total;
   endfunction
 
+  // One bit per kind and lane, indexed by the kind code
+  assign lane_0_kinds = verdict0_valid ? (4'd1 << verdict0_kind) : 4'd0;
+  assign lane_1_kinds = verdict1_valid ? (4'd1 << verdict1_kind) : 4'd0;
+
   always_comb begin
-    increment[IN_ORDER]      = 4'(verdict0_valid && (verdict0_kind == KIND_IN_ORDER))      + 4'(verdict1_valid && (verdict1_kind == KIND_IN_ORDER));
-    increment[OUT_OF_ORDER]  = 4'(verdict0_valid && (verdict0_kind == KIND_OUT_OF_ORDER))  + 4'(verdict1_valid && (verdict1_kind == KIND_OUT_OF_ORDER));
-    increment[DUPLICATE]     = 4'(verdict0_valid && (verdict0_kind == KIND_DUPLICATE))     + 4'(verdict1_valid && (verdict1_kind == KIND_DUPLICATE));
-    increment[BEYOND_WINDOW] = 4'(verdict0_valid && (verdict0_kind == KIND_BEYOND_WINDOW)) + 4'(verdict1_valid && (verdict1_kind == KIND_BEYOND_WINDOW));
+    increment[IN_ORDER]      = 4'(lane_0_kinds[KIND_IN_ORDER])      + 4'(lane_1_kinds[KIND_IN_ORDER]);
+    increment[OUT_OF_ORDER]  = 4'(lane_0_kinds[KIND_OUT_OF_ORDER])  + 4'(lane_1_kinds[KIND_OUT_OF_ORDER]);
+    increment[DUPLICATE]     = 4'(lane_0_kinds[KIND_DUPLICATE])     + 4'(lane_1_kinds[KIND_DUPLICATE]);
+    increment[BEYOND_WINDOW] = 4'(lane_0_kinds[KIND_BEYOND_WINDOW]) + 4'(lane_1_kinds[KIND_BEYOND_WINDOW]);
     increment[CORRECTED]     = ones(corrected);
     increment[UNCORRECTED]   = ones(uncorrected);
     increment[HOLES]         = 4'(holes_queued[0]) + 4'(holes_queued[1]);

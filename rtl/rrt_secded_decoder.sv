@@ -18,14 +18,14 @@ module rrt_secded_decoder
   // Syndrome
   always_comb begin
     for (int row = 0; row < CHECK_BITS; row++) begin
-      syndrome[row] = word[DATA_BITS + row] ^ (^(word[DATA_BITS-1:0] & SECDED_ROWS[row]));
+      syndrome[row] = word[DATA_BITS + row] ^ (^(word[DATA_BITS-1:0] & SECDED_ROWS[row*DATA_BITS +: DATA_BITS]));
     end
   end
 
   // Correction
   always_comb begin
     for (int column = 0; column < DATA_BITS; column++) begin
-      flip[column] = (syndrome == SECDED_COLUMNS[column]);
+      flip[column] = (syndrome == SECDED_COLUMNS[column*CHECK_BITS +: CHECK_BITS]);
     end
   end
 

@@ -13,7 +13,7 @@ module rrt_secded_encoder
 
   always_comb begin
     for (int row = 0; row < CHECK_BITS; row++) begin
-      check[row] = ^(data & SECDED_ROWS[row]);
+      check[row] = ^(data & SECDED_ROWS[row*DATA_BITS +: DATA_BITS]);
     end
   end
 

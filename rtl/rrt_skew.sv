@@ -31,7 +31,13 @@ module rrt_skew
   logic [1:0]              input_valid;
   logic [PATH_BITS-1:0]    input_path   [2];
   logic [DELAY_BITS-1:0]   input_excess [2];
+  logic [1:0]              decoded_hit   [PATHS];
+  logic [1:0]              path_hit      [PATHS];
+  logic [DELAY_BITS-1:0]   staged_excess [2];
   logic [7:0]              target;
+  logic                    single;
+  logic [DELAY_BITS:0]     pair_sum;
+  logic [DELAY_BITS-1:0]   pair_largest;
 
   logic [PATHS-1:0]        waiting_valid;
   logic [SUM_BITS-1:0]     waiting_sum     [PATHS];
@@ -45,6 +51,7 @@ module rrt_skew
   logic [PATHS-1:0]        lower_first;
   logic [PATHS-1:0]        choice;
   logic                    take;
+  logic                    offer;
   logic [PATH_BITS-1:0]    chosen_path;
   logic [SUM_BITS-1:0]     chosen_sum;
   logic [DELAY_BITS-1:0]   chosen_largest;
@@ -65,27 +72,63 @@ module rrt_skew
   end
 
   always_ff @(posedge clock) begin
-    input_path   <= sample_path;
-    input_excess <= sample_excess;
+    for (int lane = 0; lane < 2; lane++) begin
+      input_path[lane]   <= sample_path[lane];
+      input_excess[lane] <= sample_excess[lane];
+    end
+  end
+
+  // ==========================================================================
+  // Path decode and pair sums
+  // ==========================================================================
+
+  // A second register stage decodes the path and adds the two samples once
+  // for all paths, so each path accumulator starts from registers.
+  always_comb begin
+    for (int path = 0; path < PATHS; path++) begin
+      decoded_hit[path][0] = input_valid[0] && (input_path[0] == PATH_BITS'(path));
+      decoded_hit[path][1] = input_valid[1] && (input_path[1] == PATH_BITS'(path));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      for (int path = 0; path < PATHS; path++) begin
+        path_hit[path] <= '0;
+      end
+    end else begin
+      for (int path = 0; path < PATHS; path++) begin
+        path_hit[path] <= decoded_hit[path];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      staged_excess[lane] <= input_excess[lane];
+    end
+    pair_sum     <= {1'b0, input_excess[0]} + {1'b0, input_excess[1]};
+    pair_largest <= (input_excess[1] > input_excess[0]) ? input_excess[1] : input_excess[0];
   end
 
   assign target = 8'd1 << samples_log2;
+  assign single = samples_log2 == '0;
 
   // ==========================================================================
   // Paths
   // ==========================================================================
 
   for (genvar index = 0; index < PATHS; index++) begin : g_path
-    rrt_skew_path #(
-      .PATH (index)
-    ) u_path (
+    rrt_skew_path u_path (
       .clock           (clock),
       .reset           (reset),
       .test_enable     (test_enable),
-      .sample_valid    (input_valid),
-      .sample_path     (input_path),
-      .sample_excess   (input_excess),
+      .hit             (path_hit[index]),
+      .sample_excess   (staged_excess),
+      .pair_sum        (pair_sum),
+      .pair_largest    (pair_largest),
       .target          (target),
+      .single          (single),
       .clear           (clear),
       .waiting_valid   (waiting_valid[index]),
       .waiting_sum     (waiting_sum[index]),
@@ -99,18 +142,20 @@ module rrt_skew
   // Round-robin arbiter
   // ==========================================================================
 
-  // Waiting paths above the last one served go first, then the rest.
+  // Waiting paths above the last one served go first, then the rest. Nothing
+  // leaves in the cycle of a clear, whose samples-per-estimate is already new.
   assign upper_request = waiting_valid & above_last;
   assign upper_first   = upper_request & (~upper_request + 1'b1);
   assign lower_first   = waiting_valid & (~waiting_valid + 1'b1);
   assign choice        = (upper_request != '0) ? upper_first : lower_first;
   assign take          = !skew_valid || skew_ready;
-  assign grant         = take ? choice : '0;
+  assign offer         = (waiting_valid != '0) && !clear;
+  assign grant         = (take && !clear) ? choice : '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       above_last <= '0;
-    end else if (take && (waiting_valid != '0)) begin
+    end else if (take && offer) begin
       above_last <= ~((choice << 1) - 1'b1);
     end
   end
@@ -138,7 +183,7 @@ module rrt_skew
     if (reset) begin
       skew_valid <= 1'b0;
     end else if (take) begin
-      skew_valid <= waiting_valid != '0;
+      skew_valid <= offer;
     end
   end
 

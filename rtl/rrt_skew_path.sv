@@ -4,20 +4,21 @@
 
 module rrt_skew_path
   import rrt_pkg::*;
-#(
-  parameter int PATH = 0
-) (
+(
   input  logic                   clock,
   input  logic                   reset,
   input  logic                   test_enable,
 
-  // Samples of this cycle, lane 0 first
-  input  logic [1:0]             sample_valid,
-  input  logic [PATH_BITS-1:0]   sample_path   [2],
+  // Samples of this path in this cycle, lane 0 first, and the sum and
+  // larger one of the two samples of the cycle
+  input  logic [1:0]             hit,
   input  logic [DELAY_BITS-1:0]  sample_excess [2],
+  input  logic [DELAY_BITS:0]    pair_sum,
+  input  logic [DELAY_BITS-1:0]  pair_largest,
 
   // Samples per estimate and clear
   input  logic [7:0]             target,
+  input  logic                   single,
   input  logic                   clear,
 
   // Waiting estimate
@@ -29,28 +30,24 @@ module rrt_skew_path
 );
 
   logic                   accumulator_clock;
-  logic [1:0]             hit;
   logic                   enable;
 
   logic [SUM_BITS-1:0]    sum;
   logic [DELAY_BITS-1:0]  largest;
   logic [7:0]             count;
 
-  logic [SUM_BITS-1:0]    first_sum;
-  logic [DELAY_BITS-1:0]  first_largest;
-  logic [7:0]             first_count;
+  logic                   split;
+  logic                   both;
+  logic [DELAY_BITS:0]    added_sum;
+  logic [DELAY_BITS-1:0]  added_largest;
+  logic [1:0]             added_count;
+  logic [SUM_BITS-1:0]    next_sum;
+  logic [DELAY_BITS-1:0]  next_largest;
+  logic [7:0]             next_count;
+  logic                   done;
   logic                   first_done;
-  logic [SUM_BITS-1:0]    carried_sum;
-  logic [DELAY_BITS-1:0]  carried_largest;
-  logic [7:0]             carried_count;
-  logic [SUM_BITS-1:0]    second_sum;
-  logic [DELAY_BITS-1:0]  second_largest;
-  logic [7:0]             second_count;
   logic                   second_done;
   logic                   slot_free;
-
-  assign hit[0] = sample_valid[0] && (sample_path[0] == PATH_BITS'(PATH));
-  assign hit[1] = sample_valid[1] && (sample_path[1] == PATH_BITS'(PATH));
 
   // ==========================================================================
   // Accumulator clock gate
@@ -66,60 +63,64 @@ module rrt_skew_path
   );
 
   // ==========================================================================
-  // Lane 0 sample, then lane 1 sample
+  // Samples of this cycle
   // ==========================================================================
 
+  // When the lane 0 sample completes an estimate, the lane 1 sample of the
+  // same path is split off and starts the next one (with one sample per
+  // estimate it is an estimate of its own, and is lost behind lane 0's).
+  assign split = (hit == 2'b11) && ((count + 1'b1) == target);
+  assign both  = (hit == 2'b11) && !split;
+
   always_comb begin
-    first_sum     = sum;
-    first_largest = largest;
-    first_count   = count;
-    if (hit[0]) begin
-      first_sum   = sum + SUM_BITS'(sample_excess[0]);
-      first_count = count + 1'b1;
-      if (sample_excess[0] > largest) begin
-        first_largest = sample_excess[0];
-      end
+    if (both) begin
+      added_sum     = pair_sum;
+      added_largest = pair_largest;
+      added_count   = 2'd2;
+    end else if (hit[0]) begin
+      added_sum     = {1'b0, sample_excess[0]};
+      added_largest = sample_excess[0];
+      added_count   = 2'd1;
+    end else if (hit[1]) begin
+      added_sum     = {1'b0, sample_excess[1]};
+      added_largest = sample_excess[1];
+      added_count   = 2'd1;
+    end else begin
+      added_sum     = '0;
+      added_largest = '0;
+      added_count   = 2'd0;
     end
   end
 
-  assign first_done      = hit[0] && (first_count == target);
-  assign carried_sum     = first_done ? '0 : first_sum;
-  assign carried_largest = first_done ? '0 : first_largest;
-  assign carried_count   = first_done ? '0 : first_count;
-
-  always_comb begin
-    second_sum     = carried_sum;
-    second_largest = carried_largest;
-    second_count   = carried_count;
-    if (hit[1]) begin
-      second_sum   = carried_sum + SUM_BITS'(sample_excess[1]);
-      second_count = carried_count + 1'b1;
-      if (sample_excess[1] > carried_largest) begin
-        second_largest = sample_excess[1];
-      end
-    end
-  end
-
-  assign second_done = hit[1] && (second_count == target);
+  assign next_sum     = sum + SUM_BITS'(added_sum);
+  assign next_largest = (added_largest > largest) ? added_largest : largest;
+  assign next_count   = count + 8'(added_count);
+  assign done         = (hit != '0) && (next_count == target);
+  assign first_done   = done && (split || (hit == 2'b01));
+  assign second_done  = (done && hit[1] && !split) || (split && single);
 
   // ==========================================================================
   // Accumulator and waiting estimate
   // ==========================================================================
 
   always_ff @(posedge accumulator_clock) begin
-    if (reset || clear || second_done) begin
+    if (reset || clear || (done && !split) || (split && single)) begin
       sum     <= '0;
       largest <= '0;
       count   <= '0;
+    end else if (split) begin
+      sum     <= SUM_BITS'(sample_excess[1]);
+      largest <= sample_excess[1];
+      count   <= 8'd1;
     end else begin
-      sum     <= second_sum;
-      largest <= second_largest;
-      count   <= second_count;
+      sum     <= next_sum;
+      largest <= next_largest;
+      count   <= next_count;
     end
   end
 
   // A new estimate needs a free slot; one formed while the slot still waits
-  // is lost. With one sample per estimate, lane 1 can find lane 0's there.
+  // is lost, and so is lane 1's when lane 0's has just taken the slot.
   assign slot_free = !waiting_valid || grant;
   assign lost[0]   = !clear && first_done && !slot_free;
   assign lost[1]   = !clear && second_done && (first_done || !slot_free);
@@ -127,7 +128,7 @@ module rrt_skew_path
   always_ff @(posedge clock) begin
     if (reset || clear) begin
       waiting_valid <= 1'b0;
-    end else if ((first_done || second_done) && slot_free) begin
+    end else if (done && slot_free) begin
       waiting_valid <= 1'b1;
     end else if (grant) begin
       waiting_valid <= 1'b0;
@@ -135,12 +136,9 @@ module rrt_skew_path
   end
 
   always_ff @(posedge accumulator_clock) begin
-    if (first_done && slot_free) begin
-      waiting_sum     <= first_sum;
-      waiting_largest <= first_largest;
-    end else if (second_done && slot_free) begin
-      waiting_sum     <= second_sum;
-      waiting_largest <= second_largest;
+    if (done && slot_free) begin
+      waiting_sum     <= next_sum;
+      waiting_largest <= next_largest;
     end
   end
 

@@ -22,6 +22,7 @@ module rrt_steering
   output logic [BANKS-1:0]       send_bank_select [2],
   output logic [BANK_BITS-1:0]   send_bank        [2],
   output packet_t                send_packet      [2],
+  output logic [SEQ_BITS-1:0]    send_seq         [2],
   output logic [HANDLE_BITS-1:0] send_handle      [2],
 
   // Initialization sweep
@@ -34,24 +35,24 @@ module rrt_steering
 
   localparam int HISTORY = 4;
 
-  logic                   sending;
-  logic [FLOW_BITS-1:0]   head_flow  [2];
-  logic [BANK_BITS-1:0]   head_bank  [2];
-  logic [1:0]             offered;
-  logic                   collision;
-  logic                   lane_1_first;
-  logic [1:0]             send;
+  logic                    sending;
+  logic [FLOW_BITS-1:0]    head_flow     [2];
+  logic [BANK_BITS-1:0]    head_bank     [2];
+  logic [1:0]              offered;
+  logic                    collision;
+  logic                    lane_1_first;
+  logic [1:0]              send;
 
-  logic [FLOW_BITS-1:0]   send_flow [2];
-  logic [1:0]             history_valid [HISTORY];
-  logic [FLOW_BITS-1:0]   history_flow  [HISTORY][2];
-  logic [HISTORY-1:0]     seen      [2];
-  logic [1:0]             seen_last;
-  logic [NEAR_SOURCES-1:0] nearest  [2];
+  logic [FLOW_BITS-1:0]    send_flow     [2];
+  logic [1:0]              history_valid [HISTORY];
+  logic [FLOW_BITS-1:0]    history_flow  [HISTORY][2];
+  logic [HISTORY-1:0]      seen          [2];
+  logic [1:0]              seen_last;
+  logic [NEAR_SOURCES-1:0] nearest       [2];
 
-  logic [TIME_BITS-1:0]   difference [2];
-  logic [DELAY_BITS-1:0]  delay      [2];
-  packet_t                packet     [2];
+  logic [TIME_BITS-1:0]    difference    [2];
+  logic [DELAY_BITS-1:0]   delay         [2];
+  packet_t                 packet        [2];
 
   // ==========================================================================
   // Initialization sweep
@@ -118,9 +119,11 @@ module rrt_steering
   end
 
   always_ff @(posedge clock) begin
-    history_flow[0] <= send_flow;
-    for (int distance = 1; distance < HISTORY; distance++) begin
-      history_flow[distance] <= history_flow[distance-1];
+    for (int lane = 0; lane < 2; lane++) begin
+      history_flow[0][lane] <= send_flow[lane];
+      for (int distance = 1; distance < HISTORY; distance++) begin
+        history_flow[distance][lane] <= history_flow[distance-1][lane];
+      end
     end
   end
 
@@ -164,15 +167,16 @@ module rrt_steering
   // Steering register
   // ==========================================================================
 
+  // Fields in packet order: lane, row, seq, path, delay, distance 1, nearest
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      packet[lane].lane       = lane[0];
-      packet[lane].row        = head_flow[lane][FLOW_BITS-1:BANK_BITS];
-      packet[lane].seq        = head_data[lane][DESC_SEQ_LSB +: SEQ_BITS];
-      packet[lane].path       = head_data[lane][DESC_PATH_LSB +: PATH_BITS];
-      packet[lane].delay      = delay[lane];
-      packet[lane].distance_1 = seen_last[lane];
-      packet[lane].nearest    = nearest[lane];
+      packet[lane] = {lane[0],
+                      head_flow[lane][FLOW_BITS-1:BANK_BITS],
+                      head_data[lane][DESC_SEQ_LSB +: SEQ_BITS],
+                      head_data[lane][DESC_PATH_LSB +: PATH_BITS],
+                      delay[lane],
+                      seen_last[lane],
+                      nearest[lane]};
     end
   end
 
@@ -195,6 +199,7 @@ module rrt_steering
       send_flow[lane]   <= head_flow[lane];
       send_bank[lane]   <= head_bank[lane];
       send_packet[lane] <= packet[lane];
+      send_seq[lane]    <= head_data[lane][DESC_SEQ_LSB +: SEQ_BITS];
       send_handle[lane] <= head_data[lane][DESC_HANDLE_LSB +: HANDLE_BITS];
     end
   end

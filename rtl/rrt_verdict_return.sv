@@ -48,13 +48,15 @@ module rrt_verdict_return
   end
 
   always_ff @(posedge clock) begin
-    line_bank[0]   <= send_bank;
-    line_seq[0]    <= send_seq;
-    line_handle[0] <= send_handle;
-    for (int stage = 1; stage < STAGES; stage++) begin
-      line_bank[stage]   <= line_bank[stage-1];
-      line_seq[stage]    <= line_seq[stage-1];
-      line_handle[stage] <= line_handle[stage-1];
+    for (int lane = 0; lane < 2; lane++) begin
+      line_bank[0][lane]   <= send_bank[lane];
+      line_seq[0][lane]    <= send_seq[lane];
+      line_handle[0][lane] <= send_handle[lane];
+      for (int stage = 1; stage < STAGES; stage++) begin
+        line_bank[stage][lane]   <= line_bank[stage-1][lane];
+        line_seq[stage][lane]    <= line_seq[stage-1][lane];
+        line_handle[stage][lane] <= line_handle[stage-1][lane];
+      end
     end
   end
 
