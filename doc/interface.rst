@@ -171,7 +171,7 @@ each other otherwise.
 
 The steering unit also stops sending from both lanes while the hole queue
 might not hold every hole report that the descriptors in flight could cause
-(section 8.2).
+(section 8.3).
 
 With both lanes kept valid and flows drawn uniformly, the block sustains at
 least 1.75 descriptors per cycle (1.875 in theory).
@@ -323,7 +323,20 @@ Bits       Field      Meaning
 6:0        spare      reserved, driven 0
 =========  =========  ================================================
 
-8.2 Queue
+8.2 Use by the sources
+----------------------
+
+A hole is reported once for each base value, when the count first meets the
+threshold. Packets judged beyond window, and a lost packet with no later
+arrivals, are never reported, so sources still need a retransmission timer
+of their own. The first packet that reaches an empty flow sets its base:
+copies of earlier numbers still in flight after a flow starts, after a core
+reset or after a double-bit error are judged duplicate. Every copy of a
+packet must arrive within 2\ :sup:`23` of its flow's base, so sources must
+bound both their lead over the base and the lifetime of a packet in the
+fabric.
+
+8.3 Queue
 ---------
 
 Reports leave in the order of the packets that caused them. Two packets sent

@@ -140,11 +140,19 @@ state of a same-row packet at distance 2 to 5 (the W2 output, the write-back
 register, or two delayed copies of the write-back word), or else the SRAM
 word. The packet at distance 1 is still in W2, so only what its W1 already
 knew is merged into the view: its bit, its count increment when its bit lies
-beyond the view's base, its delay, and, when it took the fresh-context path,
-its fresh state in place of the view. In that last case the later packet's
-own SRAM word (still the marker or the damaged word) is ignored and its error
-is not counted. W1 is then the only single-cycle loop, as the specification
-requires for the bit.
+beyond the view's base, its head, its delay, and, when it took the
+fresh-context path, its fresh state in place of the view.
+
+When the packet at distance 1 had no same-row packet one cycle ahead of it,
+the later packet takes its view from that packet's W1 register instead of
+the SRAM word. Both packets read the same stored word, so the later one
+cannot see a state that the earlier one has not seen, and an error in that
+word is counted once. Without this rule a double error written by the packet
+six sends ahead is read by the second packet of a back-to-back pair, whose
+view is then empty and the pair's first packet is lost. A stored word is
+therefore used, and its error counted, only by a packet with no same-row send
+in the five cycles before it. W1 is then the only single-cycle loop, as the
+specification requires for the bit.
 
 Because the view can lack the advance of the packet one ahead, W2 repeats
 that advance. Released counts the set marks strictly between the packet's
