@@ -591,6 +591,14 @@ class Tracker:
         if not schedule.until and not schedule.random and self.skew.log2 >= 1:
             return
 
+        # With one sample per estimate, the lane 1 estimate of a same-cycle
+        # pair always finds the lane 0 estimate of that cycle still waiting.
+        if waiting == edge:
+            self.counters[COUNT_SKEW_LOST] += 1
+            estimates.pop()
+            self.skew_waiting[path] = waiting
+            return
+
         if schedule.until and abs(edge - schedule.until) < SETTLE_EDGES:
             raise ModelAmbiguity(f"skew estimate of path {path} formed near a skew_ready change")
         if waiting is not None and edge < schedule.until:

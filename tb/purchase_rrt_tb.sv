@@ -383,12 +383,15 @@ module purchase_rrt_tb;
       check_segment_end(edge_index);
 
       if (edge_index - last_progress > WATCHDOG_CYCLES)
-        fail($sformatf({"watchdog: no progress for %0d cycles; segment active %0d, sources %0d/%0d",
-                        " %0d/%0d, verdicts %0d/%0d %0d/%0d, holes %0d/%0d, skew %0d/%0d, reset state %0d"},
-                       WATCHDOG_CYCLES, seg_active, seg_source_next[0], seg_source_count[0],
-                       seg_source_next[1], seg_source_count[1], seg_verdict_next[0],
-                       seg_verdict_count[0], seg_verdict_next[1], seg_verdict_count[1],
-                       seg_hole_seen, seg_hole_count, seg_skew_seen, seg_skew_count, rst_state));
+        // The message is built in two parts because Verilator reads a
+        // concatenated format string as a number.
+        fail({$sformatf("watchdog: no progress for %0d cycles; segment active %0d, sources %0d/%0d %0d/%0d,",
+                        WATCHDOG_CYCLES, seg_active, seg_source_next[0], seg_source_count[0],
+                        seg_source_next[1], seg_source_count[1]),
+              $sformatf(" verdicts %0d/%0d %0d/%0d, holes %0d/%0d, skew %0d/%0d, reset state %0d",
+                        seg_verdict_next[0], seg_verdict_count[0], seg_verdict_next[1],
+                        seg_verdict_count[1], seg_hole_seen, seg_hole_count, seg_skew_seen,
+                        seg_skew_count, rst_state)});
       if (edge_index > RUN_LIMIT_CYCLES)
         fail("watchdog: run limit reached");
     end

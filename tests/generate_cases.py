@@ -67,6 +67,10 @@ EXPECT_NOTHING  = 2
 POWER_ON_CORE_HOLD = 12
 POWER_ON_RING_HOLD = 6
 
+# Depths of the bench's vector memories
+DEPTH = {"script": 1024, "lane0": 16384, "lane1": 16384, "verdict0": 16384, "verdict1": 16384,
+         "hole": 4096, "skew": 4096}
+
 
 def field(value: int, low: int, width: int) -> int:
     assert 0 <= value < 1 << width, (value, width)
@@ -272,6 +276,8 @@ class Run:
                  "verdict0": (self.verdicts[0], 32, None), "verdict1": (self.verdicts[1], 32, None),
                  "hole": (self.holes, 16, None), "skew": (self.skew, 16, None)}
         for suffix, (words, digits, labels) in files.items():
+            if len(words) > DEPTH[suffix]:
+                raise ValueError(f"{self.name}.{suffix}: {len(words)} words, the bench holds {DEPTH[suffix]}")
             lines = [HEADER]
             for index, word in enumerate(words):
                 text = f"{word:0{digits}x}"
@@ -317,7 +323,7 @@ def run_workload() -> Run:
     rng = random.Random(1)
     run = Run("workload")
     per_lane = 10250
-    fabric_base = 0x1000_0000
+    fabric_base = 0xFFFF_F000          # fabric time wraps past 2^32 at edge 4,096
     flows = [[rng.randrange(rrt.FLOWS) for _ in range(per_lane)] for _ in range(2)]
 
     demand = [0] * rrt.FLOWS
@@ -370,15 +376,22 @@ def run_streams() -> Run:
     result = run.segment([lane0, lane1], "in-order line-rate streams, one flow per lane")
     assert not result.holes
 
-    # holes at distances 1 to 6, both lanes, flows in different banks
-    flows = {distance: (16 + distance, 44 + distance) for distance in range(1, 7)}
-    setup = [[packet(pair[lane], 999 + 1000 * lane, 4 * index)
-              for index, pair in enumerate(flows.values())] for lane in (0, 1)]
+    # holes at distances 1 to 6 in every bank, banks 0 to 3 on lane 0
+    flows = {distance: [8 * (10 + distance) + bank for bank in range(rrt.BANKS)] for distance in range(1, 7)}
+    setup = [[], []]
+    for bank_flows in flows.values():
+        for flow in bank_flows:
+            lane = flow % rrt.BANKS // 4
+            setup[lane].append(packet(flow, 999 + 1000 * lane, 0))
     run.segment(setup, "hole stream flows, first packets")
-    for distance, pair in flows.items():
-        lanes = [spaced(pair[lane], hole_pattern(1000 + 1000 * lane), 7 * lane, distance)
-                 for lane in (0, 1)]
-        run.segment(lanes, f"holes at distance {distance}")
+    for distance, bank_flows in flows.items():
+        lanes = [[], []]
+        for flow in bank_flows:
+            lane = flow % rrt.BANKS // 4
+            pattern = hole_pattern(1000 + 1000 * lane)
+            start = 7 * lane + len(lanes[lane]) // len(pattern) * (len(pattern) * distance + 8)
+            lanes[lane] += spaced(flow, pattern, start, distance)
+        run.segment(lanes, f"holes at distance {distance} in every bank")
 
     # same-flow packets at every distance behind a base advance
     lanes = [[], []]
@@ -480,6 +493,41 @@ def run_edges() -> Run:
         lane0 += [packet(20, 3000 + index, 10 * index + 10),
                   packet(20, 3000 + index + offset, 10 * index + 11)]
     run.segment([lane0, []], "2^23 from the older base one cycle after an advance")
+
+    # Full windows at each base alignment in every bank, filled in three
+    # orders. Duplicates then read the stored full state many times before
+    # the base arrives and advances by 128. The flows of a group take turns
+    # so that every packet reads its row from the memory, and each starts a
+    # different number of turns late to spread the hole reports.
+    rng = random.Random(33)
+    group_size = 8
+    empty = [flow for flow in range(rrt.FLOWS) if run.tracker.table.states[flow] is None]
+    lane_streams = [[], []]
+    for lane in (0, 1):
+        banks = range(4 * lane, 4 * lane + 4)
+        flows = [[flow for flow in empty if flow % rrt.BANKS == bank][:12] for bank in banks]
+        streams = lane_streams[lane]
+        for bank_flows in flows:
+            for index, flow in enumerate(bank_flows):
+                alignment, order = index % 4, index // 4
+                base = rng.randrange(1 << 22) << 2 | alignment
+                fill = list(range(1, rrt.WINDOW))
+                if order == 1:
+                    fill.reverse()
+                elif order == 2:
+                    rng.shuffle(fill)
+                late = len(streams) % group_size
+                marked = [rng.randrange(1, rrt.WINDOW) for _ in range(64)]
+                behind = [-2 - rng.randrange(1 << 22) for _ in range(6)]
+                seqs = ([base - 1] + [base - 2 - turn for turn in range(late)]
+                        + [base + offset for offset in fill + marked + behind + [0]]
+                        + [base + rrt.WINDOW - 2 - turn for turn in range(group_size - 1 - late)])
+                streams.append([packet(flow, seq) for seq in seqs])
+    for start in range(0, len(lane_streams[0]), group_size):
+        lanes = [[item for turn in zip(*streams[start:start + group_size]) for item in turn]
+                 for streams in lane_streams]
+        run.segment(lanes, f"full windows, flows {start} to {start + group_size - 1} of each lane")
+    run.read_counters()
     run.end()
     return run
 
@@ -556,6 +604,25 @@ def run_core_reset() -> Run:
     run.read(rrt.STATUS)
     run.segment([stream(0, 30), stream(1, 30)], "traffic after an idle reset")
     run.read_counters()
+
+    # A reset in the middle of a sample stream leaves every path's
+    # accumulator empty, so the first estimate after it holds exactly
+    # 2^n new samples. The last sample is the largest, to show a short count.
+    for path in range(rrt.PATHS // 2):
+        paths = (path, path + rrt.PATHS // 2)
+        run.write(rrt.SKEW_SAMPLES_LOG2, 7)
+        flows = (520 + 16 * path, 525 + 16 * path)
+        lanes = [[packet(flows[lane], 5000 + index, 0, path=paths[lane], delay=300 + index)
+                  for index in range(60)] for lane in (0, 1)]
+        run.segment(lanes, f"samples of paths {paths[0]} and {paths[1]} cut by a reset",
+                    reset_at=40, reset_hold=6 + path)
+        lanes = [[packet(flows[lane], 100 + index, 0, path=paths[lane],
+                         delay=500 + (4000 if index == 15 else 7 * index + 3 * lane)) for index in range(16)]
+                 for lane in (0, 1)]
+        run.segment(lanes, f"first estimates of paths {paths[0]} and {paths[1]} after the reset",
+                    start_at_ready=True)
+    run.read(rrt.SKEW_SAMPLES_LOG2)
+    run.read_counters()
     run.end()
     return run
 
@@ -567,18 +634,52 @@ def run_core_reset() -> Run:
 def run_hole_backpressure() -> Run:
     run = Run("hole_backpressure")
     run.ready()
-    flows = [[flow for flow in range(0, 300, 2)], [flow for flow in range(1, 300, 2)]]
-    setup = [[packet(flow, 100, 0) for flow in flows[lane]] for lane in (0, 1)]
-    run.segment(setup, "first packets")
 
-    lanes = [[], []]
-    for lane in (0, 1):
-        for offsets in ((2, 3, 4), (1,), (6, 7, 8)):
-            for flow in flows[lane]:
-                lanes[lane] += [packet(flow, 100 + offset, 0) for offset in offsets]
-    result = run.segment(lanes, "two reports per flow, hole_ready low for 1,500 cycles",
-                         hole_ready=ReadySchedule(until=1500), loose=True)
+    # Descriptors that wait in a full lane keep the fabric time of their
+    # transfer edge. Every packet of a stall gives a skew sample, so a changed
+    # delay shows in the estimates that the top-up segments complete. Each
+    # lane has its own paths, which keeps the samples in a fixed order.
+    samples_log2 = 7
+    run.write(rrt.SKEW_SAMPLES_LOG2, samples_log2)
+    half = rrt.PATHS // 2
+    top_up_seq = {}
+
+    def stall(flows, offsets, fabric_base, until, label):
+        setup = [[packet(flow, 100, 0, path=half * lane + index % half, delay=200)
+                  for index, flow in enumerate(flows[lane])] for lane in (0, 1)]
+        run.segment(setup, f"{label}: first packets")
+        lanes = [[], []]
+        for lane in (0, 1):
+            for group in offsets:
+                for index, flow in enumerate(flows[lane]):
+                    lanes[lane] += [packet(flow, 100 + offset, 0, path=half * lane + index % half,
+                                           delay=200 + (flow * 37 + offset * 11) % 700)
+                                    for offset in group]
+        return run.segment(lanes, f"{label}: hole_ready low for {until} cycles, fabric time {fabric_base:#x}",
+                           fabric_base=fabric_base, hole_ready=ReadySchedule(until=until),
+                           loose=True)
+
+    def top_up(label):
+        lanes = [[], []]
+        for path in range(rrt.PATHS):
+            flow = 960 + path
+            for index in range((1 << samples_log2) - run.tracker.skew.counts[path]):
+                seq = top_up_seq.get(flow, 0)
+                top_up_seq[flow] = seq + 1
+                delay = 250 + (path * 13 + index * 7) % 300
+                lanes[path // half].append(packet(flow, seq, 0, path=path, delay=delay))
+        result = run.segment(lanes, f"{label}: samples up to one estimate per path")
+        assert len(result.skew) == rrt.PATHS
+
+    flows = [[flow for flow in range(0, 300, 2)], [flow for flow in range(1, 300, 2)]]
+    result = stall(flows, ((2, 3, 4), (1,), (6, 7, 8)), 0xA5A5_A5A5, 1500, "two reports per flow")
     assert len(result.holes) == 600
+    top_up("after the first stall")
+
+    flows = [[flow for flow in range(700, 940, 2)], [flow for flow in range(701, 940, 2)]]
+    result = stall(flows, ((2, 3, 4), (1,)), 0x5A5A_5A5A, 800, "one report per flow")
+    assert len(result.holes) == 240
+    top_up("after the second stall")
 
     lane0 = [packet(400 + 8 * index, 10 + offset, 3 * index) for index in range(3) for offset in (0, 2, 3, 4)]
     lane1 = [packet(401 + 8 * index, 10 + offset, 3 * index) for index in range(3) for offset in (0, 2, 3, 4)]
@@ -753,21 +854,41 @@ def run_skew() -> Run:
 
     # skew_ready low: one estimate waits per path, later ones are lost
     lanes = [[], []]
-    for path in range(8):
+    for path in range(rrt.PATHS):
         for index in range(16 * (1 + path % 3)):
-            lane = path % 2
-            flow = flows[path + 8 * (index % 2)] if lane == 0 else flows[20 + path + 8 * (index % 2)]
+            lane = (path + index) % 2
+            flow = flows[20 * lane + (path + 7 * index) % 20]
             lanes[lane].append(sample(flow, 0, path, (path * 37 + index * 11) % 500))
     run.segment(lanes, "estimates while skew_ready is low", skew_ready=ReadySchedule(until=1200))
     run.read(rrt.COUNT_SKEW_LOST)
 
-    # two samples of one path in one cycle
-    run.write(rrt.SKEW_SAMPLES_LOG2, 1)
-    lane0 = [sample(flows[0], 0, 12, 10), sample(flows[0], 100, 12, 30), sample(flows[0], 200, 13, 7),
-             sample(flows[0], 300, 13, 9)]
-    lane1 = [sample(flows[21], 100, 12, 50), sample(flows[21], 200, 13, 5), sample(flows[21], 300, 13, 11),
-             sample(flows[21], 400, 12, 90)]
-    run.segment([lane0, lane1], "two samples of one path in one cycle", fabric_base=fabric)
+    # Two samples of one path in one cycle, on every path and for every n.
+    # The first pair meets the completion boundary, so lane 0 completes the
+    # estimate and lane 1 starts the next; the second pair is needed whole.
+    for log2 in range(8):
+        run.write(rrt.SKEW_SAMPLES_LOG2, log2)
+        target = 1 << log2
+        lane0, lane1 = [], []
+        launch = 0
+        for path in range(rrt.PATHS):
+            leads = [target - 1] if log2 == 0 else [target - 1, max(target - 3, 0)]
+            for lead in leads:
+                for index in range(lead):
+                    lane0.append(sample(flows[1], launch, path, (log2 * 97 + path * 31 + index * 13) % 900))
+                    launch += 1
+                launch += 2
+                lane0.append(sample(flows[1], launch, path, 900 + 11 * path + log2))
+                lane1.append(sample(flows[21], launch, path, 300 + 17 * path + 5 * log2))
+                launch += 2
+        run.segment([lane0, lane1], f"same-cycle pairs on every path, {target} samples per estimate",
+                    fabric_base=fabric)
+        run.read(rrt.COUNT_SKEW_LOST)
+
+    # one sample on every path number, its excess naming the path
+    run.write(rrt.SKEW_SAMPLES_LOG2, 0)
+    lane0 = [sample(flows[5], 2 * path, path, 40 + 9 * path) for path in range(64)]
+    lane1 = [sample(flows[26], 200 + 2 * path, path, 700 - 7 * path) for path in range(64)]
+    run.segment([lane0, lane1], "one sample on every path number", fabric_base=fabric)
 
     # 128 samples per estimate
     run.write(rrt.SKEW_SAMPLES_LOG2, 7)
@@ -815,6 +936,21 @@ def run_skew() -> Run:
             lanes[lane].append(sample(flow, 2 * index, rng.randrange(16) + 16 * lane, rng.randrange(2000)))
     run.segment(lanes, "estimates with skew_ready toggling", skew_ready=ReadySchedule(random=True),
                 fabric_base=fabric)
+    run.read(rrt.COUNT_SKEW_LOST)
+
+    # skew_ready low again, with three or four estimates on every path. The
+    # lane that gives the completing sample alternates from one estimate to
+    # the next, so each path loses estimates that each lane completed. The
+    # first estimate to take the port still counts as waiting, so its path
+    # loses its later estimates like every other path.
+    lanes = [[], []]
+    for path in range(rrt.PATHS):
+        for index in range(16 * (3 + path % 2)):
+            lane = (path + index + index // 16) % 2
+            flow = flows[20 * lane + (path + 7 * index) % 20]
+            lanes[lane].append(sample(flow, 0, path, (path * 53 + index * 7) % 800))
+    run.segment(lanes, "every path loses estimates while skew_ready is low",
+                skew_ready=ReadySchedule(until=1200), fabric_base=fabric)
     run.read(rrt.COUNT_SKEW_LOST)
     run.read_counters()
     run.end()
@@ -866,6 +1002,7 @@ def run_empty_flows() -> Run:
 
 def run_random(seed: int) -> Run:
     rng = random.Random(100 + seed)
+    timing = random.Random(200 + seed)
     run = Run(f"random_seed{seed}")
     run.ready()
     flows = rng.sample(range(1024), 6) + [8 * rng.randrange(128) + 3 for _ in range(6)]
@@ -902,9 +1039,10 @@ def run_random(seed: int) -> Run:
             else:
                 seq = position[flow] - (1 << 23) + rng.randint(-1, 1)
             lanes[lane].append(packet(flow, seq, launch, path=rng.randrange(40),
-                                      delay=rng.randrange(5000)))
+                                      delay=rng.randrange(-1000, 5000)))
         run.segment(lanes, f"mixed traffic round {round_index}", hole_ready=hole_ready,
-                    skew_ready=skew_ready)
+                    skew_ready=skew_ready, fabric_base=timing.getrandbits(32),
+                    fabric_rate=timing.choice((0, 1, 3, 255)))
         run.read(rrt.COUNT_HOLES)
 
         # an injected error between rounds

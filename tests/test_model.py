@@ -224,6 +224,17 @@ class SpecificationCases(unittest.TestCase):
         estimates = [(message.mean, message.largest) for _, message in result.skew]
         self.assertEqual(estimates, [(20, 30), (70, 90)])
 
+    def test_pair_with_one_sample_per_estimate(self):
+        tracker = Tracker()
+        tracker.register_write(rrt.SKEW_SAMPLES_LOG2, 0)
+        tracker.run_segment([offers((0, 0, 1)), offers((0, 1, 1))], fabric_rate=0)
+        lane0 = [(0, Descriptor(0, 2, 9, (-10) & 0xFFFFFFFF))]
+        lane1 = [(0, Descriptor(1, 2, 9, (-50) & 0xFFFFFFFF))]
+        result = tracker.run_segment([lane0, lane1], fabric_rate=0)
+        estimates = [(message.path, message.mean) for _, message in result.skew]
+        self.assertEqual(estimates, [(9, 50 if WRONG else 10)])
+        self.assertEqual(tracker.register_read(rrt.COUNT_SKEW_LOST).data, 1)
+
     def test_register_outcomes(self):
         tracker = Tracker()
         self.assertEqual(tracker.register_read(rrt.ID).data, rrt.IDENTIFIER)
