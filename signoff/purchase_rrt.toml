@@ -37,3 +37,99 @@ sdc  = ["constraints/purchase_rrt.shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+# -----------------------------------------------------------------------------
+# Ports the specification leaves without a budget
+# -----------------------------------------------------------------------------
+
+# Clocks and asynchronous resets come from the same neighbours as the lanes.
+[[timing.port]]
+name    = "core_clk"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "ring_clk"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "*_rst_n"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_en"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "test_mode"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# In scan shift the functional ports keep their functional budgets.
+[[timing.port]]
+name      = "desc*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "fabric_time*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "verdict*"
+modes     = ["shift"]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "hole*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "skew*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ring_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.6]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ring_out*"
+modes     = ["shift"]
+output_ns = [0.0, 1.6]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+# Scan ports are static in functional mode and bounded there by set_max_delay.
+[[timing.port]]
+name    = "scan_in*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_out*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5

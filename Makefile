@@ -1,0 +1,200 @@
+# ============================================================================
+# Makefile    Build stages of purchase_rrt
+# ============================================================================
+
+include flow/config.mk
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+
+OPENROAD     := openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: ci ci_function ci_flow ci_early ci_layout check_placed check_placed_bad synth synth_timing floorplan place check_layout model clean FORCE
+.DEFAULT_GOAL := synth
+
+synth:        $(BUILD_DIR)/1_synth.v
+synth_timing: $(REPORT_DIR)/synth_timing.txt
+floorplan:    $(BUILD_DIR)/2_floorplan.odb
+place:        $(BUILD_DIR)/4_place_detail.odb
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stamp holds the sha256 of a step's input files and the values of its
+# settings. It is rewritten only when that content differs, so a step reruns
+# when its inputs change and never for a date alone.
+
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; \
+	 else mv -f $@.next $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
+
+# ============================================================================
+# Liberty
+# ============================================================================
+# The kit ships most Liberty compressed, and the tools read plain copies.
+
+$(LIB_DIR)/%.lib: | $(LIB_DIR)
+	@if [ -f $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz ]; then \
+	   gunzip -c $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz > $@.part && mv -f $@.part $@; \
+	 else \
+	   ln -sf $(PLATFORM_DIR)/lib/NLDM/$*.lib $@; \
+	 fi
+
+$(LIB_DIR) $(REPORT_DIR) $(LOG_DIR):
+	@mkdir -p $@
+
+LIBRARIES   := $(sort $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST))
+CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The package comes first. The clock gate wrapper is replaced by the flow's
+# own, which instantiates the kit's ICG.
+RTL_FILES   := rtl/rrt_pkg.sv \
+               $(filter-out rtl/rrt_pkg.sv rtl/rrt_clock_gate.sv,$(sort $(wildcard rtl/*.sv))) \
+               flow/rrt_clock_gate.v
+RTL_HEADERS := $(sort $(wildcard rtl/*.svh))
+
+SYNTH_SETTINGS := DESIGN RTL_FILES SYNTH_PARAMETERS SYNTH_LIBS SYNTH_FLOP_LIB \
+                  SYNTH_MACRO_LIB SYNTH_MACROS SYNTH_CLOCK_PS SYNTH_ABC_ROUNDS \
+                  SYNTH_DONT_USE SYNTH_ABC_DRIVER SYNTH_ABC_LOAD_FF \
+                  SYNTH_TIE_HIGH SYNTH_TIE_LOW SYNTH_BUFFER
+
+export $(SYNTH_SETTINGS) MACRO BUILD_DIR
+
+$(STAMP_DIR)/synth.sha256: flow/synth.tcl $(RTL_FILES) $(RTL_HEADERS) FORCE
+	$(call write_stamp,$(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha256 | $(LIBRARIES) $(REPORT_DIR) $(LOG_DIR)
+	OUT_NETLIST='$@.part' yosys -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+	mv -f $@.part $@
+	ln -sf $(@F) $(BUILD_DIR)/synth.v
+	@cat $(REPORT_DIR)/synth_stat.txt
+
+# Netlist timing at SS, with ideal clocks and no wires
+$(REPORT_DIR)/synth_timing.txt: $(BUILD_DIR)/1_synth.v flow/report_timing.tcl $(CONSTRAINTS) | $(LIB_SLOW)
+	IN_NETLIST='$<' OUT_REPORT='$@.part' \
+	sta -no_init -no_splash -threads $(THREADS) -exit flow/report_timing.tcl > $(LOG_DIR)/synth_timing.log
+	mv -f $@.part $@
+	@head -5 $@
+
+# ============================================================================
+# Floorplan, scan replacement and power grid
+# ============================================================================
+
+STAGE_SETTINGS := DESIGN SDC_FUNC SDC_SHIFT PLATFORM_DIR LIB_DIR LIB_SLOW LIB_TYPICAL \
+                  LIB_FAST TECH_LEF CELL_LEFS MACRO_LEFS SCAN_ENABLE MIN_ROUTING_LAYER \
+                  MAX_ROUTING_LAYER REPORT_DIR THREADS
+
+export $(STAGE_SETTINGS)
+
+$(STAMP_DIR)/floorplan.sha256: $(BUILD_DIR)/1_synth.v flow/floorplan.py $(CONSTRAINTS) FORCE
+	$(call write_stamp,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.sha256 | $(LIBRARIES) $(LOG_DIR)
+	IN_NETLIST='$(BUILD_DIR)/1_synth.v' OUT_DB='$@.part' \
+	$(OPENROAD) -python flow/floorplan.py 2>&1 | tee $(LOG_DIR)/2_1_floorplan.log
+	mv -f $@.part $@
+
+$(STAMP_DIR)/scan.sha256: $(BUILD_DIR)/2_1_floorplan.odb flow/scan_replace.py FORCE
+	$(call write_stamp,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/2_2_scan.odb: $(STAMP_DIR)/scan.sha256 | $(LOG_DIR)
+	IN_DB='$(BUILD_DIR)/2_1_floorplan.odb' OUT_DB='$@.part' \
+	$(OPENROAD) -python flow/scan_replace.py 2>&1 | tee $(LOG_DIR)/2_2_scan.log
+	mv -f $@.part $@
+
+$(STAMP_DIR)/pdn.sha256: $(BUILD_DIR)/2_2_scan.odb flow/pdn.tcl FORCE
+	$(call write_stamp,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/pdn.sha256 | $(LOG_DIR)
+	IN_DB='$(BUILD_DIR)/2_2_scan.odb' OUT_DB='$@.part' \
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/2_3_pdn.log
+	mv -f $@.part $@
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+$(STAMP_DIR)/place_global.sha256: $(BUILD_DIR)/2_floorplan.odb flow/place.tcl $(CONSTRAINTS) FORCE
+	$(call write_stamp,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/3_place_global.odb: $(STAMP_DIR)/place_global.sha256 | $(LOG_DIR)
+	PLACE_STEP=global IN_DB='$(BUILD_DIR)/2_floorplan.odb' OUT_DB='$@.part' \
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_place_global.log
+	mv -f $@.part $@
+
+$(STAMP_DIR)/place_detail.sha256: $(BUILD_DIR)/3_place_global.odb flow/place.tcl $(CONSTRAINTS) FORCE
+	$(call write_stamp,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/4_place_detail.odb: $(STAMP_DIR)/place_detail.sha256 | $(LOG_DIR)
+	PLACE_STEP=detail IN_DB='$(BUILD_DIR)/3_place_global.odb' OUT_DB='$@.part' \
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/4_place_detail.log
+	mv -f $@.part $@
+
+# Floorplan, layer and scan targets on the placed design, and the check's
+# own rejection of two bad inputs
+check_layout: $(BUILD_DIR)/4_place_detail.odb
+	openroad -python -exit -no_init scripts/check_layout.py $<
+	scripts/check_layout_bad.sh $<
+
+# The flow's own gate on the placed design: constraint names that match
+# nothing, unconstrained endpoints, macro legality and supply connections
+check_placed: $(BUILD_DIR)/3_place_global.odb
+	CHECK_MODE=func  IN_DB='$<' $(OPENROAD) flow/check_placed.tcl > $(LOG_DIR)/check_placed_func.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/check_placed_func.log; exit 1; }
+	CHECK_MODE=shift IN_DB='$<' $(OPENROAD) flow/check_placed.tcl > $(LOG_DIR)/check_placed_shift.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/check_placed_shift.log; exit 1; }
+	@grep -h "^CHECK\|unmatched" $(LOG_DIR)/check_placed_func.log $(LOG_DIR)/check_placed_shift.log
+
+# The gate must reject a constraint that matches nothing
+check_placed_bad: $(BUILD_DIR)/3_place_global.odb
+	@if CHECK_MODE=func IN_DB='$<' SDC_FUNC=tests/cases/check_placed_unmatched.sdc \
+	    $(OPENROAD) flow/check_placed.tcl > $(LOG_DIR)/check_placed_bad.log 2>&1; then \
+	   echo "check_placed: accepted a constraint that matches nothing" >&2; exit 1; \
+	 else \
+	   grep -q "constraint names match nothing" $(LOG_DIR)/check_placed_bad.log \
+	     || { echo "check_placed: failed for another reason" >&2; tail -5 $(LOG_DIR)/check_placed_bad.log; exit 1; }; \
+	   echo "check_placed: bad constraint rejected as expected"; \
+	 fi
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+ci_function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  -j $(THREADS) --out $(BUILD_DIR)/signoff_function
+
+ci_early: $(BUILD_DIR)/3_place_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out $(BUILD_DIR)/signoff_early
+
+ci_layout: $(BUILD_DIR)/3_place_global.odb
+	openroad -python -exit -no_init scripts/check_layout.py $<
+	scripts/check_layout_bad.sh $<
+
+ci_flow: check_placed check_placed_bad ci_early ci_layout
+
+ci:
+	$(MAKE) -j 2 ci_function ci_flow
+
+# ============================================================================
+# Protocol models and housekeeping
+# ============================================================================
+
+model:
+	@if [ -x model/run.sh ]; then model/run.sh; \
+	 else echo "model: model/run.sh not found" >&2; exit 1; fi
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,112 @@
+# ============================================================================
+# config.mk    Flow settings of purchase_rrt, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Stage script environment
+# ----------------------------------------------------------------------------
+# Each stage script runs as 'openroad -exit -no_init -threads $(THREADS)
+# flow/<stage>.tcl' (with -python for .py) and reads these variables:
+#
+#   DESIGN              top module
+#   IN_NETLIST          synthesized netlist (floorplan)
+#   IN_DB               database of the step before (every later step)
+#   OUT_DB              database that the step writes
+#   SDC_FUNC            functional mode constraints
+#   SDC_SHIFT           scan shift mode constraints
+#   PLATFORM_DIR        ASAP7 platform of the flow installation
+#   LIB_DIR             unpacked Liberty of every corner and flavor
+#   LIB_SLOW            SS Liberty, macro last
+#   LIB_TYPICAL         TT Liberty, macro last
+#   LIB_FAST            FF Liberty, macro last
+#   TECH_LEF            technology LEF
+#   CELL_LEFS           standard cell LEFs, one per flavor
+#   MACRO_LEFS          SRAM macro LEF
+#   SCAN_ENABLE         port that drives every scan enable
+#   PLACE_STEP          global or detail, as place.tcl runs twice
+#   MIN_ROUTING_LAYER   lowest signal routing layer
+#   MAX_ROUTING_LAYER   highest signal routing layer
+#   REPORT_DIR          reports of all stages
+
+DESIGN        := purchase_rrt
+THREADS       ?= 4
+
+BUILD_DIR     ?= build/$(DESIGN)
+REPORT_DIR    := $(BUILD_DIR)/reports
+LOG_DIR       := $(BUILD_DIR)/logs
+STAMP_DIR     := $(BUILD_DIR)/stamps
+
+SDC_FUNC      := constraints/$(DESIGN).func.sdc
+SDC_SHIFT     := constraints/$(DESIGN).shift.sdc
+SDC_SHARED    := constraints/$(DESIGN).shared.sdc
+
+# ----------------------------------------------------------------------------
+# Platform and libraries
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(BUILD_DIR)/lib
+MACRO         := fakeregfile_128x64
+
+TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS     := $(foreach flavor,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+MACRO_LEFS    := $(PLATFORM_DIR)/lef/$(MACRO).lef
+
+# LVT comes first: it is the flavor of the flops and the clock tree, and the
+# first Liberty read sets the time and capacitance units (ps, fF) of the SDC.
+VT_FLAVORS    := LVT SLVT RVT
+
+cell_libraries = $(foreach flavor,$(2),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
+                   AO_$(flavor)_$(1)_nldm_211120.lib \
+                   INVBUF_$(flavor)_$(1)_nldm_220122.lib \
+                   OA_$(flavor)_$(1)_nldm_211120.lib \
+                   SIMPLE_$(flavor)_$(1)_nldm_211120.lib \
+                   SEQ_$(flavor)_$(1)_nldm_220123.lib))
+
+# The macro has a typical view only, so every corner reads the same file and
+# the SDC derates it by 10%.
+LIB_SLOW      := $(call cell_libraries,SS,$(VT_FLAVORS)) $(LIB_DIR)/$(MACRO).lib
+LIB_TYPICAL   := $(call cell_libraries,TT,$(VT_FLAVORS)) $(LIB_DIR)/$(MACRO).lib
+LIB_FAST      := $(call cell_libraries,FF,$(VT_FLAVORS)) $(LIB_DIR)/$(MACRO).lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Parameter overrides of the top, as NAME=VALUE; empty keeps the RTL's own.
+SYNTH_PARAMETERS  ?=
+
+# RVT is left out of mapping. Given it, ABC puts most logic off the critical
+# paths on the slowest flavor, which leaves less margin for the wires. The
+# SLVT share that results must stay within the specification's 32%.
+SYNTH_VT_FLAVORS  := LVT SLVT
+SYNTH_LIBS        := $(call cell_libraries,SS,$(SYNTH_VT_FLAVORS))
+SYNTH_FLOP_LIB    := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SYNTH_MACRO_LIB   := $(LIB_DIR)/$(MACRO).lib
+SYNTH_MACROS      := 24
+SYNTH_CLOCK_PS    := 888
+SYNTH_ABC_ROUNDS  := 3
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The xp and x1p
+# sizes are barred as the platform bars them, to ease pin access.
+SYNTH_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+
+SYNTH_ABC_DRIVER  := BUFx2_ASAP7_75t_L
+SYNTH_ABC_LOAD_FF := 3.9
+SYNTH_TIE_HIGH    := TIEHIx1_ASAP7_75t_L H
+SYNTH_TIE_LOW     := TIELOx1_ASAP7_75t_L L
+SYNTH_BUFFER      := BUFx2_ASAP7_75t_L A Y
+
+# ----------------------------------------------------------------------------
+# Scan replacement
+# ----------------------------------------------------------------------------
+
+SCAN_ENABLE       := scan_en
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+# M1 holds the cell pins and rails, M8 and M9 the supply grid alone.
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7

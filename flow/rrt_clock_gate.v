@@ -1,0 +1,19 @@
+// ============================================================================
+// rrt_clock_gate.v    Clock gate wrapper mapped to the kit's ICG
+// ============================================================================
+
+module rrt_clock_gate (
+    input  clock,
+    input  enable,
+    input  test_enable,
+    output gated_clock
+);
+
+    ICGx1_ASAP7_75t_L u_icg (
+        .CLK  (clock),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clock)
+    );
+
+endmodule

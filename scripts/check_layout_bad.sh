@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# =============================================================================
+# check_layout_bad.sh    The layout check must reject two bad inputs
+# =============================================================================
+#
+# scripts/check_layout_bad.sh PLACED.odb
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+layout=${1:?placed database}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+check="openroad -python -exit -no_init scripts/check_layout.py"
+passed=0
+failed=0
+
+expect_failure() {
+    local case_name=$1 expected=$2
+    shift 2
+    local output status
+    output=$("$@" 2>&1)
+    status=$?
+    grep '^check_layout:' <<<"$output"
+    if [ "$status" -ne 0 ] && grep -qF "$expected" <<<"$output"; then
+        echo "check_layout_bad: $case_name rejected"
+        passed=$((passed + 1))
+    else
+        echo "check_layout_bad: $case_name not rejected (exit $status)"
+        failed=$((failed + 1))
+    fi
+}
+
+# Signals allowed up to M8
+expect_failure "layer settings" "MAX_ROUTING_LAYER = M8 outside signal layers" \
+    $check --settings tests/cases/layout_settings_m8.mk "$layout"
+
+# A lane 0 pin on the east edge
+openroad -python -exit -no_init tests/cases/layout_pin_east.py "$layout" "$work/pin_east.odb" >/dev/null 2>&1
+expect_failure "pin edge" "port desc0_valid on the east edge, expected west" \
+    $check "$work/pin_east.odb"
+
+echo "check_layout_bad: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
