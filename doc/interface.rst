@@ -270,7 +270,7 @@ When the previous packet sent to the same bank, in the cycle just before,
 belongs to the same flow, the packet's window tests (rules 2 and 3) take its
 offset from the older base, the base from before that previous packet, or
 that packet's own sequence number if it found the flow empty or its state
-damaged. A packet whose
+with a double-bit error. A packet whose
 offset from the older base is 2\ :sup:`23` or more is a duplicate, and one
 whose offset is 128 to 2\ :sup:`23` - 1 is beyond window, even if it lies
 inside the window of the newer base. Marks between the older and the newer
@@ -296,7 +296,8 @@ write of the next packet sent to that bank. The 64 bits are the stored code
 word, in which bits 56:0 hold the fields and bits 63:57 the check bits. One
 set mask bit gives a single-bit error, two give a double-bit error, and a
 mask of zero leaves the word intact. The outcome of three or more set bits is
-not defined.
+not defined. Only a packet's state write takes the mask, so the words written
+by the initialization cannot be given an error from the ports.
 
 7. Ordering of one flow
 =======================

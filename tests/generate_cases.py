@@ -107,6 +107,11 @@ def spaced(flow: int, seqs, start: int, spacing: int, path: int = UNTRACKED, del
     return [packet(flow, seq, start + index * spacing, path, delay) for index, seq in enumerate(seqs)]
 
 
+def send_edges(result: rrt.SegmentResult, flow: int) -> list[int]:
+    return sorted(record.send_edge for records in result.lanes for record in records
+                  if record.descriptor.flow == flow)
+
+
 # =============================================================================
 # Run builder
 # =============================================================================
@@ -751,6 +756,37 @@ def run_injection() -> Run:
     run.segment([[packet(8 * 60 + 1, 9, 0)], []], "duplicate takes the mask")
     run.segment([[packet(8 * 61 + 1, 21, 0), packet(8 * 60 + 1, 11, 10), packet(8 * 60 + 1, 10, 11)], []],
                 "the other row, then the damaged one")
+
+    # Double error hidden behind a W1 view. The armed mask goes to the bank's
+    # next send, so 10 is sent before the arm and 13 is the first send after it.
+    flow = 8 * 80 + 3
+    run.segment([[packet(flow, 10, 0)], []], "flow for an error behind a W1 view")
+    arm(1 << 4 | 1 << 30, 3)
+    result = run.segment([[packet(flow, 13, 0), packet(flow, 11, 5), packet(flow, 11, 6)], []],
+                         "13 takes the mask, 11 at distances 5 and 6 from it")
+    assert send_edges(result, flow) == [1, 6, 7]
+    run.read(rrt.INJECT_CONTROL)
+    run.read(rrt.COUNT_UNCORRECTED)
+    run.segment([[packet(flow, 12, 0)], []], "clean word of the second 11 read back")
+    run.read(rrt.COUNT_UNCORRECTED)
+
+    # corrected and damaged words ahead of the stale far edge
+    cases = [("single base bit 23", 1 << 23,           8 * 81 + 4, 0x3A5E10, 0,    1 << 23),
+             ("single base bit 7",  1 << 7,            8 * 82 + 5, 0x0C3321, 0,    128),
+             ("double error",       1 << 2 | 1 << 61,  8 * 83 + 6, 0x454500, -200, 1 << 23),
+             ("double error",       1 << 9 | 1 << 47,  8 * 84 + 7, 0x2B0F00, -200, 128)]
+    for label, mask, flow, base, lead, distance in cases:
+        run.segment([[packet(flow, base - 1, 0), packet(flow, base + 1, 10), packet(flow, base + 2, 20)], []],
+                    f"{label}: base with two held packets")
+        arm(mask, flow & 7)
+        run.segment([[packet(flow, base + 1, 0)], []], f"{label}: duplicate whose write takes the mask")
+        first = base + lead
+        result = run.segment([[packet(flow, first, 0), packet(flow, first + distance, 1),
+                               packet(flow, first + distance, 10)], []],
+                             f"{label}: {first + distance:#x} one cycle behind {first:#x}, then alone")
+        assert send_edges(result, flow) == [1, 2, 11]
+        run.read(rrt.COUNT_CORRECTED)
+        run.read(rrt.COUNT_UNCORRECTED)
     run.read_counters()
     run.end()
     return run
@@ -990,6 +1026,52 @@ def run_empty_flows() -> Run:
                 "base 10 with 12, 13 and 14 held")
     run.segment([[packet(36, 10, 0), packet(36, 15, 1), packet(36, 11, 10)], []],
                 "10, then 15 one cycle later")
+
+    # far edge one cycle behind the packet that set the base
+    lane0 = [packet(37, 1000, 0), packet(37, 1000 + (1 << 23), 1)]
+    lane1 = [packet(38, 1000, 0), packet(38, 1128, 1)]
+    result = run.segment([lane0, lane1], "2^23 and 128 from the number that set the base")
+    assert send_edges(result, 37) == send_edges(result, 38) == [1, 2]
+    run.segment([[packet(37, 1001, 0)], [packet(38, 1128, 0)]], "the same flows judged alone")
+
+    # a duplicate between the advance and 15
+    run.segment([[packet(39, 9, 0), packet(39, 12, 10), packet(39, 13, 20), packet(39, 14, 30)], []],
+                "base 10 with 12, 13 and 14 held, second flow")
+    result = run.segment([[packet(39, 10, 0), packet(39, 10, 1), packet(39, 15, 2), packet(39, 11, 20)], []],
+                         "10, a duplicate of 10 and 15 in consecutive cycles")
+    assert send_edges(result, 39) == [1, 2, 3, 21]
+    assert [report.seq for _, report in result.holes] == [11]
+
+    # Shortest cases of the pipeline fixes, from 0 and again from 2^24 - 1.
+    # The empty marker's base is also 0, so the lower copy catches a marker
+    # base taken for the packet's own number. Steps are (launch, seq), or
+    # (launch, seq, delay, path) where the skew excess shows the minimum delay.
+    run.write(rrt.SKEW_SAMPLES_LOG2, 0)
+    for shift, flows, paths in ((0, range(40, 46), 0), (-1, range(48, 54), 8)):
+        first = [[(0, 0), (1, 1)],
+                 [(0, 0), (1, 2), (2, 3), (3, 0)],
+                 [(0, 0), (1, 2), (2, 3), (3, 4), (4, 0)],
+                 [(0, 0, 1, 0), (1, 1, 0, 1), (2, 1, 1, 2)],
+                 [(0, 0), (5, 0)],
+                 [(0, 0), (1, 0)]]
+        later = [[(0, 2)],
+                 [(0, 4)],
+                 [(0, 5), (10, 1)],
+                 [(0, 2, 3, 3), (10, 3, 1, 4)],
+                 [(0, 1)],
+                 [(0, 1)]]
+        for stage, cases in (("first packets", first), ("state read back", later)):
+            lane0 = []
+            for index, (flow, steps) in enumerate(zip(flows, cases)):
+                for launch, seq, *skew in steps:
+                    if skew:
+                        lane0.append(packet(flow, seq + shift, 20 * index + launch, path=paths + skew[1],
+                                            delay=skew[0]))
+                    else:
+                        lane0.append(packet(flow, seq + shift, 20 * index + launch))
+            result = run.segment([lane0, []], f"pipeline fixes from {shift % rrt.SEQ_MODULUS:#x}: {stage}")
+            for index, (flow, steps) in enumerate(zip(flows, cases)):
+                assert send_edges(result, flow) == [20 * index + step[0] + 1 for step in steps]
 
     run.read_counters()
     run.end()

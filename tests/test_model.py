@@ -144,6 +144,103 @@ class ReviewCases(unittest.TestCase):
 
 
 # =============================================================================
+# Murphi counterexamples
+# =============================================================================
+
+class CounterexampleCases(unittest.TestCase):
+    def arm(self, tracker, mask, bank):
+        tracker.register_write(rrt.INJECT_MASK_HIGH, mask >> 32)
+        tracker.register_write(rrt.INJECT_MASK_LOW, mask & 0xFFFFFFFF)
+        tracker.register_write(rrt.INJECT_CONTROL, 0x8 | bank)
+
+    def sends(self, result):
+        return [record.send_edge for record in result.lanes[0]]
+
+    def test_error_behind_a_w1_view_never_seen(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 11, 10)), []])
+        self.arm(tracker, 1 << 4 | 1 << 30, 3)
+        result = tracker.run_segment([offers((0, 11, 13), (5, 11, 11), (6, 11, 11)), []])
+        self.assertEqual(self.sends(result), [1, 6, 7])
+        self.assertEqual(verdicts(result), [(Kind.OUT_OF_ORDER, 0, 1), (Kind.IN_ORDER, 0, 1),
+                                            (Kind.DUPLICATE, 0, 1)])
+        result = tracker.run_segment([offers((0, 11, 12)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 1, 0)])
+        self.assertEqual(tracker.register_read(rrt.COUNT_UNCORRECTED).data, 0)
+        self.assertEqual(tracker.register_read(rrt.INJECT_CONTROL).data, 3)
+
+    def test_older_base_of_an_empty_flow(self):
+        tracker = Tracker()
+        result = tracker.run_segment([offers((0, 5, 1000), (1, 5, 1000 + (1 << 23))),
+                                      offers((0, 6, 1000), (1, 6, 1128))])
+        self.assertEqual(verdicts(result, 0), [(Kind.IN_ORDER, 0, 0), (Kind.DUPLICATE, 0, 0)])
+        self.assertEqual(verdicts(result, 1), [(Kind.IN_ORDER, 0, 0), (Kind.BEYOND_WINDOW, 0, 0)])
+        result = tracker.run_segment([offers((0, 5, 1001)), offers((0, 6, 1128))])
+        self.assertEqual(verdicts(result, 0), [(Kind.IN_ORDER, 0, 0)])
+        self.assertEqual(verdicts(result, 1), [(Kind.OUT_OF_ORDER, 0, 1)])
+
+    def test_duplicate_behind_an_advance_keeps_reported(self):
+        tracker = Tracker()
+        first = tracker.run_segment([offers((0, 7, 9), (10, 7, 12), (20, 7, 13), (30, 7, 14)), []])
+        result = tracker.run_segment([offers((0, 7, 10), (1, 7, 10), (2, 7, 15)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 3), (Kind.DUPLICATE, 0, 3),
+                                            (Kind.OUT_OF_ORDER, 0, 4)])
+        self.assertEqual(holes(first) + holes(result), [HoleReport(7, 10, 3), HoleReport(7, 11, 3)])
+
+    def test_pipeline_fixes_shortest_cases(self):
+        tracker = Tracker()
+        result = tracker.run_segment([offers((0, 1, 0), (1, 1, 1)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0), (Kind.IN_ORDER, 0, 0)])
+
+        result = tracker.run_segment([offers((0, 2, 0), (1, 2, 2), (2, 2, 3), (3, 2, 0)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0), (Kind.OUT_OF_ORDER, 0, 1),
+                                            (Kind.OUT_OF_ORDER, 0, 2), (Kind.DUPLICATE, 0, 2)])
+        result = tracker.run_segment([offers((0, 2, 4)), []])
+        self.assertEqual(holes(result), [HoleReport(2, 1, 3)])
+
+        result = tracker.run_segment([offers((0, 3, 0), (5, 3, 0)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0), (Kind.DUPLICATE, 0, 0)])
+        result = tracker.run_segment([offers((0, 4, 0), (1, 4, 0)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0), (Kind.DUPLICATE, 0, 0)])
+
+    def test_minimum_delay_through_a_duplicate(self):
+        tracker = Tracker()
+        tracker.register_write(rrt.SKEW_SAMPLES_LOG2, 0)
+        lane = [(0, 8, 0, -1), (1, 8, 1, 0), (2, 8, 1, -1), (40, 8, 2, -3), (50, 8, 3, -1)]
+        descriptors = [(launch, Descriptor(flow, seq, path, send & 0xFFFFFFFF, path))
+                       for path, (launch, flow, seq, send) in enumerate(lane)]
+        result = tracker.run_segment([descriptors, []], fabric_rate=0)
+        self.assertEqual([kind for kind, _, _ in verdicts(result)],
+                         [Kind.IN_ORDER, Kind.IN_ORDER, Kind.DUPLICATE, Kind.IN_ORDER, Kind.IN_ORDER])
+        excess = {message.path: message.mean for _, message in result.skew}
+        self.assertEqual(excess, {0: 0, 1: 0, 3: 3, 4: 1})
+
+    def test_single_error_under_the_older_base(self):
+        base = 0x3A5E10
+        for flip, second, kind in ((1 << 23, base + (1 << 23), Kind.DUPLICATE),
+                                   (1 << 7, base + 128, Kind.BEYOND_WINDOW)):
+            tracker = Tracker()
+            tracker.run_segment([offers((0, 12, base - 1), (10, 12, base + 1), (20, 12, base + 2)), []])
+            self.arm(tracker, flip, 4)
+            tracker.run_segment([offers((0, 12, base + 1)), []])
+            result = tracker.run_segment([offers((0, 12, base), (1, 12, second)), []])
+            self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 2, 0), (kind, 0, 0)])
+            self.assertEqual(tracker.register_read(rrt.COUNT_CORRECTED).data, 1)
+
+    def test_older_base_of_a_damaged_state(self):
+        base = 0x454500
+        first = base - 200
+        for second, kind in ((first + (1 << 23), Kind.DUPLICATE), (first + 128, Kind.BEYOND_WINDOW)):
+            tracker = Tracker()
+            tracker.run_segment([offers((0, 14, base - 1), (10, 14, base + 1), (20, 14, base + 2)), []])
+            self.arm(tracker, 1 << 2 | 1 << 61, 6)
+            tracker.run_segment([offers((0, 14, base + 1)), []])
+            result = tracker.run_segment([offers((0, 14, first), (1, 14, second)), []])
+            self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0), (kind, 0, 0)])
+            self.assertEqual(tracker.register_read(rrt.COUNT_UNCORRECTED).data, 1)
+
+
+# =============================================================================
 # Specification cases
 # =============================================================================
 
