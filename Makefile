@@ -9,7 +9,7 @@ SHELL        := /bin/bash
 
 OPENROAD     := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: ci ci_function ci_flow ci_early ci_layout check_placed check_placed_bad synth synth_timing floorplan place check_layout model clean FORCE
+.PHONY: picture ci ci_function ci_flow ci_early ci_layout check_placed check_placed_bad synth synth_timing floorplan place check_layout model clean FORCE
 .DEFAULT_GOAL := synth
 
 synth:        $(BUILD_DIR)/1_synth.v
@@ -165,6 +165,12 @@ check_placed_bad: $(BUILD_DIR)/3_place_global.odb
 	     || { echo "check_placed: failed for another reason" >&2; tail -5 $(LOG_DIR)/check_placed_bad.log; exit 1; }; \
 	   echo "check_placed: bad constraint rejected as expected"; \
 	 fi
+
+# Layout picture of the placed design for the README
+picture: $(BUILD_DIR)/4_place_detail.odb
+	echo "read_db $<; write_def $(BUILD_DIR)/4_place_detail.def" | openroad -exit -no_init > $(LOG_DIR)/picture_def.log 2>&1
+	klayout -zz -r flow/layout_picture.py -rd in_def=$(BUILD_DIR)/4_place_detail.def \
+	  -rd out_png=$(REPORT_DIR)/layout.png > $(LOG_DIR)/picture.log 2>&1
 
 # ============================================================================
 # Continuous integration

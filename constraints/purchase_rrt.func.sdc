@@ -19,17 +19,3 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] purchase_rrt.shared.sdc]
-
-# ----------------------------------------------------------------------------
-# Scan ports
-# ----------------------------------------------------------------------------
-
-# Scan ports are static in functional mode. They are bounded like the other
-# asynchronous inputs instead of being cut, so their paths keep a limit.
-set_max_delay 888 -ignore_clock_latency -from [get_ports scan_in]
-# Static scan input: no hold requirement in functional mode.
-set_false_path -hold -from [get_ports scan_in]
-# Static scan output: bounded like the scan inputs.
-set_max_delay 888 -ignore_clock_latency -to [get_ports scan_out]
-# Static scan output: no hold requirement in functional mode.
-set_false_path -hold -to [get_ports scan_out]

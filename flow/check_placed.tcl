@@ -147,8 +147,10 @@ if {$unconnected > 0} {
   fail "$unconnected supply pins are not on a supply net"
 }
 
+# Before legalization cells lie off their rows, so only the grid's own
+# shapes are held together here; the cells' pins were checked above.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     fail "power grid $net: $message"
   }
 }

@@ -44,6 +44,7 @@ SDC_SHARED    := constraints/$(DESIGN).shared.sdc
 # Platform and libraries
 # ----------------------------------------------------------------------------
 
+FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 LIB_DIR       := $(BUILD_DIR)/lib
 MACRO         := fakeregfile_128x64

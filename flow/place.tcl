@@ -126,6 +126,7 @@ if {$step eq "detail"} {
   detailed_placement
   optimize_mirroring
   check_placement -verbose
+  global_connect
 
   set seconds [elapsed $start]
 
@@ -196,6 +197,9 @@ if {$step eq "detail"} {
   }
   sta::redirect_file_end
 }
+
+# Tie cells and repair buffers added here need their supply pins joined
+global_connect
 
 write_db $::env(OUT_DB)
 

@@ -1,0 +1,22 @@
+.. ===========================================================================
+.. runs.rst    Table of implementation runs
+.. ===========================================================================
+
+====================
+Purchase-RRT: runs
+====================
+
+Every run that decided something is listed below, failed ones too, with a
+record of its own. Slacks are at the SS corner in mode ``func``, with 5% OCV,
+27 ps setup uncertainty and 10% derate on the SRAMs. A dash marks a figure
+that the run's stage does not give.
+
+=====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
+Run    Commit      Netlist        Stage reached   WNS (ps)  TNS (ns)     Hold    Overflow  DRC    Area (um2)  Record
+=====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
+r01    d5a1d45     PATHS 24       synthesis       -113      -53.9        \-      \-        \-     13,096      ``r01_first_synthesis.rst``
+r02    d5a1d45     PATHS 24       placement       -318      -835.9       \-      \-        \-     14,997      ``r02_first_placement.rst``
+=====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
+
+Area is the standard cell area without macros (6,604 um2 for the 24 SRAMs).
+Synthesis slack is with ideal clocks and no wires.

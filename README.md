@@ -1,0 +1,101 @@
+# Purchase-RRT reassembly tracker
+
+`purchase_rrt` tracks packet order for 1,024 flows whose packets are sprayed
+over up to 32 fabric paths. Two descriptor lanes feed eight banks, each
+holding its flows' receive bitmaps and contexts in three `fakeregfile_128x64`
+SRAMs. Every packet gets a verdict (in order, out of order, duplicate or
+beyond window) seven cycles after acceptance. Missing packets leave as hole
+reports, path delays as skew messages, and a 16-bit register ring holds the
+counters. The block is implemented flat in ASAP7 at 1.125 GHz with 24 macros.
+
+![Placed layout of run r02, commit d5a1d45](runs/layout_placed.png)
+
+The design is **not signed off**. The RTL, its bench and the flow through
+detailed placement are in place; clock trees, routing, GDS and the whole
+sign-off run are open.
+
+## Targets and results
+
+The table gives each target of the specification against the latest
+measurement, with the run that made it (records in `runs/`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS -318 ps after placement | r02, d5a1d45 |
+| Sustained throughput, uniform flows | >= 1.75 per cycle | 1.878 per cycle | bench workload, 1f1d13e |
+| Verdict latency without contention | <= 8 cycles | 7 cycles, checked on every verdict | bench, 1f1d13e |
+| Size | about 50,000 cells | 90,468 logic cells at PATHS = 24 | r01, d5a1d45 |
+| Utilization | 48% | 47.0% after detailed placement | r02, d5a1d45 |
+| Outline aspect | height 1.6 x width | core 170.1 x 272.2 um (1.600) | r02, d5a1d45 |
+| SLVT share | <= 32% of cells | 8.3% at synthesis | r01, d5a1d45 |
+| Static IR drop per rail | <= 3% | 1.56% (placement estimate) | r02 |
+| Signal layers | M1 to M7, every third M7 track clear | 899 of 2,698 M7 tracks obstructed | r02 |
+| Mutants caught | >= 85% all, >= 70% control | 28 of 30, 19 of 20 | bench round 2 |
+| RTL coverage | >= 90% lines and branches | 100% lines, 99.6% branches | bench round 2 |
+| Hold at FF, 8 ps uncertainty | >= 0 | not measured (no clock tree yet) | |
+
+The figures of r01 and r02 come from commit d5a1d45; the RTL has changed
+since for timing, and the next placed run replaces them.
+
+## Status
+
+Closed:
+
+- Specification (`doc/interface.rst`, `doc/plan.rst`) and review table
+  (`doc/design_review.rst`).
+- Murphi models of the message and bank pipeline protocols (`make model`,
+  outside CI).
+- Python reference model, generated vectors and an eleven-run self-checking
+  bench; `signoff run --only lock,design,bench,coverage,mutants` passes.
+- Constraints for modes `func` and `shift`, synthesis, floorplan, power grid,
+  scan flip-flop replacement and placement as make stages.
+
+Open:
+
+- Placed timing misses the 888 ps period by 318 ps (W1 loop of the window
+  unit after a high-fanout read register). RTL timing work is under way.
+- The size is about 90,000 logic cells, not the 50,000 first planned. No
+  accepted `PATHS` value (24 to 40) reaches the plan's figure, so `PATHS` is
+  24 and the plan records the corrected size. The locked limits give 100,000
+  as the planned size.
+- Scan chains are not stitched; no clock tree, routing, GDS or whole sign-off
+  run yet.
+- Second-review case S3 (only the base hole of a flow is reported) is not
+  fixed; see `doc/design_review.rst`.
+- Mutant survivors: a skew path's clock gate enable (power only), the eighth
+  bit of a skew sample count (never reaches 128 or more), and a verdict line
+  valid bit that only a one-cycle core reset reaches.
+
+## Building
+
+The tools needed are the machine's `signoff` command (the project's
+sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Python 3.11 and GNU
+make; `make model` also needs Rumur. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
+
+| Command | Result |
+|---|---|
+| `make ci` | the test command: function checks of `signoff`, flow through global placement with its gates, early sign-off, layout check |
+| `make synth` | `build/purchase_rrt/1_synth.v` and its cell count |
+| `make place` | floorplan, grid, scan flip-flops, global and detailed placement |
+| `make picture` | `build/purchase_rrt/reports/layout.png` |
+| `make model` | the two Murphi models |
+
+`build/` may be a link to a cache folder; every stage is rebuilt from the
+committed files when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of `purchase_rrt`, one module per file |
+| `sim/` | simulation model of the SRAM macro |
+| `tb/` | self-checking bench |
+| `model/` | Python reference model and Murphi models |
+| `tests/` | vector generator, model tests, generated cases |
+| `constraints/` | SDC of modes `func` and `shift` |
+| `flow/` | synthesis, floorplan, grid, scan and placement scripts |
+| `scripts/` | layout check run by CI |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, plan and review table |
+| `runs/` | run table and records |
