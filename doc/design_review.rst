@@ -28,15 +28,15 @@ The findings of the first round are listed in the following table.
 =====  ========  ===============================================================  ===============================================================  =====================================
 Id     Severity  Failing case                                                     Fix                                                              Cover
 =====  ========  ===============================================================  ===============================================================  =====================================
-R1     serious   Base 10 missing, 11 to 13 held. Seq 10, then 14 one cycle later  Released counts marks strictly between the packet and the new     ``test=same_flow``, pipeline model
+R1     serious   Base 10 missing, 11 to 13 held. Seq 10, then 14 one cycle later  Released counts marks strictly between the packet and the new     ``test=streams``, pipeline model  
                  repeats the advance from 10 and reports released 3 twice.        base, only for an in-order packet; the reported flag loops
                                                                                   from the W2 register.
-R2     serious   In-order stream at line rate: the distance-1 increment is        The distance-1 increment counts only when its bit lies beyond    ``test=same_flow``
+R2     serious   In-order stream at line rate: the distance-1 increment is        The distance-1 increment counts only when its bit lies beyond    ``test=streams``
                  added at the base, held reads 0, 0, 1, 1, 2 and false holes      the view's base.
                  follow.
-R3     serious   Minimum 500, seq 0 with delay 400, seq 1 with delay 450 one      The distance-1 delay is forwarded and W2 takes the minimum of    ``test=same_flow``
+R3     serious   Minimum 500, seq 0 with delay 400, seq 1 with delay 450 one      The distance-1 delay is forwarded and W2 takes the minimum of    ``test=streams``
                  cycle later: 450 overwrites 400.                                 three.
-R4     minor     Packets at distances 2 to 5 are all invisible in the SRAM word;  Five view sources: W2 output, write-back register, two delayed   ``test=same_flow``, pipeline model
+R4     minor     Packets at distances 2 to 5 are all invisible in the SRAM word;  Five view sources: W2 output, write-back register, two delayed   ``test=streams``, pipeline model  
                  three sources were planned.                                      copies, SRAM word.
 R5     serious   Clearing in W3 put a W3 path into W1; the W2 split fallback      W2 completes the state, W1 selects registers only; a split       pipeline model, placed timing record
                  lost bits (stream 5, 6, 7 erased 5).                             deepens the history to six.
@@ -45,11 +45,11 @@ R6     serious   The reset sweep wrote a zero context: a flow at 1,001 is       
 R7     serious   A threshold lowered from 3 to 1 with count 2 never reports;      Report when count meets the threshold and reported is clear;     open: threshold writes arrive with
                  raised after a report, reports twice.                            minimum delay shrinks to 18 bits for the flag.                   the change order
 R8     serious   A full hole FIFO dropped reports for good.                       Sending stops while fewer than 16 queue entries are free.        ``test=hole_backpressure``
-R9     serious   Double-error recovery left a stale bitmap; a duplicate at        Recovery clears the bitmap apart from the packet's bit; the      ``test=error_injection``
+R9     serious   Double-error recovery left a stale bitmap; a duplicate at        Recovery clears the bitmap apart from the packet's bit; the      ``test=injection``      
                  distance 1 was accepted twice.                                   packet one behind takes the fresh state.
 R10    serious   A frame right after a ring reset was misread, data taken as a    Idle beat between frames; after reset or a dropped valid the     ``test=ring``
                  header.                                                          station discards beats up to the next idle beat.
-R11    minor     Injection flipped a check bit only; no double error or data-bit  A 64-bit flip mask of one or two bits for the next context       ``test=error_injection``
+R11    minor     Injection flipped a check bit only; no double error or data-bit  A 64-bit flip mask of one or two bits for the next context       ``test=injection``      
                  correction was reachable from the ports.                         write of a chosen bank.
 R12    serious   SRAM clock pins on the register tree broke hold at FF on 1,920   SRAM clock pins are tree sinks with one driver per bank,         open: clock tree run record
                  inputs and cost 67 ps of read setup.                             arriving 25 to 30 ps before the bank's registers.
@@ -71,11 +71,11 @@ Id     Severity  Failing case                                                   
 S1     serious   A marker of zero data with reserved check bits is one bit from   The marker is an ordinary code word of an impossible state       by construction; ``test=core_reset``
                  a valid zero context: one flip gives base 0 and blocks a flow    (head 0, count 127); bitmaps are swept to zero.
                  at 5,000 until the next reset.
-S2     serious   Empty flow, packets 100 and 103 in consecutive cycles: 103 also  When the distance-1 packet took the fresh path, its fresh state   ``test=fresh_context``
+S2     serious   Empty flow, packets 100 and 103 in consecutive cycles: 103 also  When the distance-1 packet took the fresh path, its fresh state   ``test=empty_flows``
                  takes the fresh path and 101, 102 are later lost as duplicates.  is the view and the later SRAM word's indication is ignored.
 S3     serious   Only the base hole is reported: holes 10 and 12, after 11, 13,   Not fixed yet. A reported-up-to offset in place of the flag,     open
                  14 and 15 hole 12 waits a round trip for 10's retransmission.    with a count of arrivals beyond each missing number.
-S4     serious   Base 10 with 12 to 14 held; 10 reports hole 11, then 15 one      Reported is cleared only when the packet in W2 is itself in      ``test=fresh_context``, pipeline model
+S4     serious   Base 10 with 12 to 14 held; 10 reports hole 11, then 15 one      Reported is cleared only when the packet in W2 is itself in      ``test=empty_flows``, pipeline model
                  cycle later repeats the advance, clears the flag and reports     order.
                  11 again.
 S5     serious   core_rst_n falling near an edge resets some synchronous-reset    Two more plain flip-flops make assertion synchronous; ready      ``test=core_reset``

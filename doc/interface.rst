@@ -428,26 +428,26 @@ sends the next request only after the response returned.
 
 The registers are 32 bits wide and are listed in the following table.
 
-=======  ======================  ======  ===========  =======================================================
-Address  Name                    Access  Reset        Function
-=======  ======================  ======  ===========  =======================================================
-0x00     ``ID``                  RO      0x52525431   block identifier
-0x01     ``STATUS``              RO      0x00000001   bit 0: initialization done
-0x02     ``SKEW_SAMPLES_LOG2``   RW      0x00000004   bits 2:0: *n*, samples per estimate 2\ :sup:`n`
-0x03     ``INJECT_MASK_HIGH``    RW      0x00000000   flip mask bits 63:32
-0x04     ``INJECT_MASK_LOW``     RW      0x00000000   flip mask bits 31:0
-0x05     ``INJECT_CONTROL``      RW      0x00000000   bit 3: armed, bits 2:0: bank
-0x06     ``HOLE_THRESHOLD``      RO      0x00000000   reserved for a later change, reads 0
-0x10     ``COUNT_IN_ORDER``      RO      0            verdicts of kind in order
-0x11     ``COUNT_OUT_OF_ORDER``  RO      0            verdicts of kind out of order
-0x12     ``COUNT_DUPLICATE``     RO      0            verdicts of kind duplicate
-0x13     ``COUNT_BEYOND_WINDOW`` RO      0            verdicts of kind beyond window
-0x14     ``COUNT_CORRECTED``     RO      0            single-bit context errors corrected
-0x15     ``COUNT_UNCORRECTED``   RO      0            double-bit context errors detected
-0x16     ``COUNT_HOLES``         RO      0            hole reports queued
-0x17     ``COUNT_COLLISIONS``    RO      0            sends at which one lane waited for the other's bank
-0x18     ``COUNT_SKEW_LOST``     RO      0            skew estimates lost
-=======  ======================  ======  ===========  =======================================================
+=======  =======================  ======  ===========  =======================================================
+Address  Name                     Access  Reset        Function
+=======  =======================  ======  ===========  =======================================================
+0x00     ``ID``                   RO      0x52525431   block identifier
+0x01     ``STATUS``               RO      0x00000001   bit 0: initialization done
+0x02     ``SKEW_SAMPLES_LOG2``    RW      0x00000004   bits 2:0: *n*, samples per estimate 2\ :sup:`n`
+0x03     ``INJECT_MASK_HIGH``     RW      0x00000000   flip mask bits 63:32
+0x04     ``INJECT_MASK_LOW``      RW      0x00000000   flip mask bits 31:0
+0x05     ``INJECT_CONTROL``       RW      0x00000000   bit 3: armed, bits 2:0: bank
+0x06     ``HOLE_THRESHOLD``       RO      0x00000000   reserved for a later change, reads 0
+0x10     ``COUNT_IN_ORDER``       RO      0            verdicts of kind in order
+0x11     ``COUNT_OUT_OF_ORDER``   RO      0            verdicts of kind out of order
+0x12     ``COUNT_DUPLICATE``      RO      0            verdicts of kind duplicate
+0x13     ``COUNT_BEYOND_WINDOW``  RO      0            verdicts of kind beyond window
+0x14     ``COUNT_CORRECTED``      RO      0            single-bit context errors corrected
+0x15     ``COUNT_UNCORRECTED``    RO      0            double-bit context errors detected
+0x16     ``COUNT_HOLES``          RO      0            hole reports queued
+0x17     ``COUNT_COLLISIONS``     RO      0            sends at which one lane waited for the other's bank
+0x18     ``COUNT_SKEW_LOST``      RO      0            skew estimates lost
+=======  =======================  ======  ===========  =======================================================
 
 Counters are 32 bits and wrap. The unused bits of the RW registers read 0.
 Writing 1 to bit 3 of ``INJECT_CONTROL`` arms the injection for the bank in
@@ -471,21 +471,21 @@ beats of an error response carry no meaning.
 The outcome wherever two requests meet on one address or resource is given
 in the following table.
 
-================================================  ===============================================================
-Case                                              Outcome
-================================================  ===============================================================
-Both lanes' oldest descriptors in one bank        One is sent, the other waits a cycle; the lane that waited last goes first (section 4.3)
-Both lanes' oldest descriptors of one flow        As above; the flow's packets are judged in that order
-Same-flow packets 1 to 6 cycles apart in a bank   Judged as if one at a time (section 7); at 1 cycle the far edge is the older base (section 6.3)
-Read and write of one state row in one cycle      Outcome as if the write came first; the stored word is read old and the newer state is forwarded
-Two hole reports in one cycle                     Lane 0 first
-Full hole queue                                   Acceptance stops; no report is lost
-Two skew samples of one path in one cycle         Both are counted, lane 0 first (section 9.1)
-Skew estimate formed while the previous waits     The new one is lost and counted
-Register access during a core reset or initialization  Error status, no effect
-Counter read during traffic                       The value at one cycle of the access; the order against packets of that cycle is free
-Injection armed while the bank is writing         Applies to the first write after the arm takes effect; which one is free
-``SKEW_SAMPLES_LOG2`` written during traffic      Takes effect at one cycle of the access; samples of that cycle may fall either side
-Ring reset during an access                       The core completes the access; no response is sent
-Core reset during an access                       The access completes once the core leaves reset, with error set
-================================================  ===============================================================
+======================================================  ===============================================================
+Case                                                    Outcome
+======================================================  ===============================================================
+Both lanes' oldest descriptors in one bank              One is sent, the other waits a cycle; the lane that waited last goes first (section 4.3)
+Both lanes' oldest descriptors of one flow              As above; the flow's packets are judged in that order
+Same-flow packets 1 to 6 cycles apart in a bank         Judged as if one at a time (section 7); at 1 cycle the far edge is the older base (section 6.3)
+Read and write of one state row in one cycle            Outcome as if the write came first; the stored word is read old and the newer state is forwarded
+Two hole reports in one cycle                           Lane 0 first
+Full hole queue                                         Acceptance stops; no report is lost
+Two skew samples of one path in one cycle               Both are counted, lane 0 first (section 9.1)
+Skew estimate formed while the previous waits           The new one is lost and counted
+Register access during a core reset or initialization   Error status, no effect
+Counter read during traffic                             The value at one cycle of the access; the order against packets of that cycle is free
+Injection armed while the bank is writing               Applies to the first write after the arm takes effect; which one is free
+``SKEW_SAMPLES_LOG2`` written during traffic            Takes effect at one cycle of the access; samples of that cycle may fall either side
+Ring reset during an access                             The core completes the access; no response is sent
+Core reset during an access                             The access completes once the core leaves reset, with error set
+======================================================  ===============================================================

@@ -250,19 +250,19 @@ pipelines of banks 0 to 3. Columns C and D face channel 2 in the same way,
 for banks 4 to 7. The zones from west to east are listed in the following
 table.
 
-========  ==========  ==========================================
-Zone      Width (um)  Contents
-========  ==========  ==========================================
-West      14.0        lane inputs, steering, verdict return
-A         8.4         banks 0 and 1, mirrored
-Channel 1 26.0        pipelines of banks 0 to 3
-B         8.4         banks 2 and 3
-Centre    12.0        skew unit, core side of the ring bridge
-C         8.4         banks 4 and 5, mirrored
-Channel 2 26.0        pipelines of banks 4 to 7
-D         8.4         banks 6 and 7
-East      24.4        skew unit, hole detector
-========  ==========  ==========================================
+=========  ==========  ==========================================
+Zone       Width (um)  Contents
+=========  ==========  ==========================================
+West       14.0        lane inputs, steering, verdict return
+A          8.4         banks 0 and 1, mirrored
+Channel 1  26.0        pipelines of banks 0 to 3
+B          8.4         banks 2 and 3
+Centre     12.0        skew unit, core side of the ring bridge
+C          8.4         banks 4 and 5, mirrored
+Channel 2  26.0        pipelines of banks 4 to 7
+D          8.4         banks 6 and 7
+East       24.4        skew unit, hole detector
+=========  ==========  ==========================================
 
 The macros block M1 to M4 only, so west-to-east traffic crosses the columns
 on M5 and M6, and read data and write-back stay in the channels on M2 to M5.
