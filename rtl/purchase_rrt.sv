@@ -81,7 +81,7 @@ module purchase_rrt
 
   logic [1:0]              head_valid;
   logic [DESC_BITS-1:0]    head_data    [2];
-  logic [TIME_BITS-1:0]    head_arrival [2];
+  logic [DELAY_BITS-1:0]   head_delay   [2];
   logic [1:0]              pop;
   logic                    initialized;
   logic                    sweep_valid;
@@ -108,7 +108,7 @@ module purchase_rrt
     .pop          (pop[0]),
     .head_valid   (head_valid[0]),
     .head_data    (head_data[0]),
-    .head_arrival (head_arrival[0])
+    .head_delay   (head_delay[0])
   );
 
   rrt_lane_input u_lane_input1 (
@@ -123,7 +123,7 @@ module purchase_rrt
     .pop          (pop[1]),
     .head_valid   (head_valid[1]),
     .head_data    (head_data[1]),
-    .head_arrival (head_arrival[1])
+    .head_delay   (head_delay[1])
   );
 
   rrt_steering u_steering (
@@ -131,7 +131,7 @@ module purchase_rrt
     .reset            (core_reset),
     .head_valid       (head_valid),
     .head_data        (head_data),
-    .head_arrival     (head_arrival),
+    .head_delay       (head_delay),
     .pop              (pop),
     .hole_stop        (hole_stop),
     .send_valid       (send_valid),

@@ -48,25 +48,31 @@ module rrt_bank
   logic                    data_clock;
   logic                    pipeline_enable;
 
-  logic                    dispatch_valid;
-  packet_t                 dispatch_packet;
+  logic                    read_enable;
+  logic [ROW_BITS-1:0]     read_row;
   logic                    memory_valid;
   packet_t                 memory_packet;
+  logic                    bypass;
+  logic [WORD_BITS-1:0]    written_context;
 
+  logic [WORD_BITS-1:0]    context_ram_word;
+  logic [WORD_BITS-1:0]    bitmap_low_ram_word;
+  logic [WORD_BITS-1:0]    bitmap_high_ram_word;
   logic [WORD_BITS-1:0]    context_word;
-  logic [WORD_BITS-1:0]    bitmap_low_word;
-  logic [WORD_BITS-1:0]    bitmap_high_word;
+  logic [WINDOW-1:0]       bitmap_word;
   context_t                corrected_context;
   logic                    single_error;
   logic                    double_error;
 
   logic                    read_valid;
   packet_t                 read_packet;
+  logic [STATE_SLICES-1:0][NEAR_SOURCES-1:0] read_nearest;
   state_t                  read_state;
   logic                    read_empty;
   logic                    read_single_error;
   logic                    read_double_error;
 
+  logic                    w0_valid;
   logic                    w1_valid;
   logic                    w2_valid;
   logic                    w2_lane;
@@ -83,29 +89,25 @@ module rrt_bank
   logic                    inject_apply;
   logic                    inject_taken;
   logic                    writeback_write;
-  logic                    writeback_valid;
   logic                    writeback_inject;
   logic [ROW_BITS-1:0]     writeback_row;
   logic [WORD_BITS-1:0]    writeback_word;
   logic [WINDOW-1:0]       writeback_bitmap;
   state_t                  writeback_state;
   logic [WORD_BITS-1:0]    context_write_data;
-  logic                    copy_1_valid;
   state_t                  copy_1_state;
-  state_t                  copy_2_state;
 
   // ==========================================================================
   // Pipeline clock gate
   // ==========================================================================
 
-  assign pipeline_enable = (dispatch_select != '0)
-                        || dispatch_valid
+  assign pipeline_enable = read_enable
                         || memory_valid
                         || read_valid
+                        || w0_valid
                         || w1_valid
                         || w2_valid
                         || writeback_write
-                        || copy_1_valid
                         || sweep_valid;
 
   rrt_clock_gate u_clock_gate (
@@ -116,32 +118,39 @@ module rrt_bank
   );
 
   // ==========================================================================
-  // Dispatch register, memory read
+  // Memory read, straight from the steering register
   // ==========================================================================
+
+  // The macros take the row from the steering register, so the read is one
+  // edge after the send and a packet misses the writes of the six packets
+  // ahead of it. The sixth lands on the edge of the read, which returns the
+  // old word, and its written word replaces the read data (bypass). The
+  // nearer five are forwarded as whole states.
+  assign read_enable = dispatch_select != '0;
+  assign read_row    = dispatch_select[1] ? lane_1_packet.row : lane_0_packet.row;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      dispatch_valid <= 1'b0;
-      memory_valid   <= 1'b0;
-      read_valid     <= 1'b0;
+      memory_valid <= 1'b0;
+      read_valid   <= 1'b0;
     end else begin
-      dispatch_valid <= dispatch_select != '0;
-      memory_valid   <= dispatch_valid;
-      read_valid     <= memory_valid;
+      memory_valid <= read_enable;
+      read_valid   <= memory_valid;
     end
   end
 
   always_ff @(posedge data_clock) begin
-    dispatch_packet <= dispatch_select[1] ? lane_1_packet : lane_0_packet;
-    memory_packet   <= dispatch_packet;
+    memory_packet   <= dispatch_select[1] ? lane_1_packet : lane_0_packet;
+    bypass          <= read_enable && writeback_write && (read_row == writeback_row);
+    written_context <= context_write_data;
   end
 
   // Context, bitmap low and bitmap high
   rrt_sram_128x64 u_context_ram (
     .clock         (clock),
-    .read_enable   (dispatch_valid),
-    .read_address  (dispatch_packet.row),
-    .read_data     (context_word),
+    .read_enable   (read_enable),
+    .read_address  (read_row),
+    .read_data     (context_ram_word),
     .write_enable  (writeback_write),
     .write_address (writeback_row),
     .write_data    (context_write_data)
@@ -149,9 +158,9 @@ module rrt_bank
 
   rrt_sram_128x64 u_bitmap_low_ram (
     .clock         (clock),
-    .read_enable   (dispatch_valid),
-    .read_address  (dispatch_packet.row),
-    .read_data     (bitmap_low_word),
+    .read_enable   (read_enable),
+    .read_address  (read_row),
+    .read_data     (bitmap_low_ram_word),
     .write_enable  (writeback_write),
     .write_address (writeback_row),
     .write_data    (writeback_bitmap[WORD_BITS-1:0])
@@ -159,13 +168,16 @@ module rrt_bank
 
   rrt_sram_128x64 u_bitmap_high_ram (
     .clock         (clock),
-    .read_enable   (dispatch_valid),
-    .read_address  (dispatch_packet.row),
-    .read_data     (bitmap_high_word),
+    .read_enable   (read_enable),
+    .read_address  (read_row),
+    .read_data     (bitmap_high_ram_word),
     .write_enable  (writeback_write),
     .write_address (writeback_row),
     .write_data    (writeback_bitmap[WINDOW-1:WORD_BITS])
   );
+
+  assign context_word = bypass ? written_context : context_ram_word;
+  assign bitmap_word  = bypass ? copy_1_state.bitmap : {bitmap_high_ram_word, bitmap_low_ram_word};
 
   // ==========================================================================
   // Correction and read register
@@ -181,14 +193,23 @@ module rrt_bank
   always_ff @(posedge data_clock) begin
     read_packet             <= memory_packet;
     read_state.flow_context <= corrected_context;
-    read_state.bitmap       <= {bitmap_high_word, bitmap_low_word};
+    read_state.bitmap       <= bitmap_word;
     read_empty              <= (corrected_context.head == '0) && (corrected_context.count == EMPTY_COUNT);
     read_single_error       <= single_error;
     read_double_error       <= double_error;
   end
 
+  // Copies of the hazard tags, one per slice of the preview select, kept
+  // apart in synthesis
+  for (genvar slice = 0; slice < STATE_SLICES; slice++) begin : g_read_slice
+    (* keep *)
+    always_ff @(posedge data_clock) begin
+      read_nearest[slice] <= memory_packet.nearest;
+    end
+  end
+
   // ==========================================================================
-  // Window unit, W1 and W2
+  // Window unit, W0 to W2
   // ==========================================================================
 
   rrt_window u_window (
@@ -197,13 +218,14 @@ module rrt_bank
     .reset             (reset),
     .read_valid        (read_valid),
     .read_packet       (read_packet),
+    .read_nearest      (read_nearest),
     .read_state        (read_state),
     .read_empty        (read_empty),
     .read_single_error (read_single_error),
     .read_double_error (read_double_error),
     .writeback_state   (writeback_state),
     .copy_1_state      (copy_1_state),
-    .copy_2_state      (copy_2_state),
+    .w0_valid          (w0_valid),
     .w1_valid          (w1_valid),
     .w2_valid          (w2_valid),
     .w2_lane           (w2_lane),
@@ -243,18 +265,14 @@ module rrt_bank
   always_ff @(posedge clock) begin
     if (reset) begin
       writeback_write  <= 1'b0;
-      writeback_valid  <= 1'b0;
       writeback_inject <= 1'b0;
       inject_taken     <= 1'b0;
       sample_valid     <= 1'b0;
-      copy_1_valid     <= 1'b0;
     end else begin
       writeback_write  <= w2_valid || sweep_valid;
-      writeback_valid  <= w2_valid;
       writeback_inject <= inject_apply;
       inject_taken     <= !inject_start && (inject_taken || inject_apply);
       sample_valid     <= w2_valid && w2_accepted;
-      copy_1_valid     <= writeback_valid;
     end
   end
 
@@ -270,13 +288,12 @@ module rrt_bank
   assign inject_done        = writeback_inject;
   assign context_write_data = writeback_inject ? (writeback_word ^ inject_mask) : writeback_word;
 
-  // Older states for the view select
+  // Older states for the preview
   assign writeback_state.flow_context = writeback_word[DATA_BITS-1:0];
   assign writeback_state.bitmap       = writeback_bitmap;
 
   always_ff @(posedge data_clock) begin
     copy_1_state <= writeback_state;
-    copy_2_state <= copy_1_state;
   end
 
 endmodule

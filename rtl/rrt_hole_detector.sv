@@ -44,6 +44,8 @@ module rrt_hole_detector
   logic [INDEX_BITS-1:0]   read_index;
   logic [INDEX_BITS:0]     used;
   logic [INDEX_BITS:0]     used_filled;
+  logic [INDEX_BITS:0]     used_popped;
+  logic [INDEX_BITS-1:0]   read_next;
   logic                    take;
   logic                    pop;
 
@@ -115,10 +117,15 @@ module rrt_hole_detector
     end
   end
 
-  // Report register and occupancy
+  // Report register and occupancy. hole_ready comes late from across the
+  // die, so it only selects between values formed without it. The stop
+  // leaves it out and counts the report that may leave at this edge as
+  // still queued, which stops sending one entry early at most.
   assign take        = !hole_valid || hole_ready;
   assign pop         = take && (used != '0);
   assign used_filled = used + (INDEX_BITS+1)'(slot_valid[0]) + (INDEX_BITS+1)'(slot_valid[1]);
+  assign used_popped = used_filled - 1'b1;
+  assign read_next   = read_index + 1'b1;
 
   // A descriptor sent at edge m writes its report at edge m + 7, so with
   // sending stopped above 16 used entries at most 16 more can still arrive.
@@ -131,9 +138,9 @@ module rrt_hole_detector
       hole_valid  <= 1'b0;
     end else begin
       write_index <= write_index + INDEX_BITS'(slot_valid[0]) + INDEX_BITS'(slot_valid[1]);
-      read_index  <= read_index + INDEX_BITS'(pop);
-      used        <= used_filled - (INDEX_BITS+1)'(pop);
-      stop        <= pop ? (used_filled > (INDEX_BITS+1)'(STOP_LEVEL + 1)) : (used_filled > (INDEX_BITS+1)'(STOP_LEVEL));
+      read_index  <= pop ? read_next : read_index;
+      used        <= pop ? used_popped : used_filled;
+      stop        <= used_filled > (INDEX_BITS+1)'(STOP_LEVEL);
       hole_valid  <= !take || (used != '0);
     end
   end

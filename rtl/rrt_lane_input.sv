@@ -20,38 +20,38 @@ module rrt_lane_input
   input  logic                   pop,
   output logic                   head_valid,
   output logic [DESC_BITS-1:0]   head_data,
-  output logic [TIME_BITS-1:0]   head_arrival
+  output logic [DELAY_BITS-1:0]  head_delay
 );
 
-  // The capture entry takes the port at every edge at which ready is high;
-  // the hold entry keeps the older descriptor while the capture entry refills.
-  logic                   capture_valid;
-  logic [DESC_BITS-1:0]   capture_data;
-  logic [TIME_BITS-1:0]   capture_arrival;
-  logic                   hold_valid;
-  logic [DESC_BITS-1:0]   hold_data;
-  logic [TIME_BITS-1:0]   hold_arrival;
-  logic                   move;
-  logic                   capture_valid_next;
-  logic                   hold_valid_next;
+  // Descriptors stay in the entry that captured them; only the pointers
+  // move, so a send does not reload the entries. The entry under the write
+  // pointer takes the port at every edge at which ready is high.
+  logic [DESC_BITS-1:0]   entry_data       [2];
+  logic [TIME_BITS-1:0]   entry_arrival    [2];
+  logic [TIME_BITS-1:0]   entry_difference [2];
+  logic [DELAY_BITS-1:0]  entry_delay      [2];
+  logic                   write_pointer;
+  logic                   read_pointer;
+  logic [1:0]             held;
+  logic                   transfer;
+  logic [1:0]             held_next;
 
-  // Oldest descriptor
-  assign head_valid   = hold_valid || capture_valid;
-  assign head_data    = hold_valid ? hold_data : capture_data;
-  assign head_arrival = hold_valid ? hold_arrival : capture_arrival;
+  // ==========================================================================
+  // Pointers and ready
+  // ==========================================================================
 
-  // Entry moves
-  assign move               = capture_valid && (hold_valid ? pop : !pop);
-  assign hold_valid_next    = hold_valid ? (capture_valid || !pop) : (capture_valid && !pop);
-  assign capture_valid_next = (desc_valid && desc_ready) || (capture_valid && hold_valid && !pop);
+  assign transfer  = desc_valid && desc_ready;
+  assign held_next = held + 2'(transfer) - 2'(pop);
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      capture_valid <= 1'b0;
-      hold_valid    <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      held          <= '0;
     end else begin
-      capture_valid <= capture_valid_next;
-      hold_valid    <= hold_valid_next;
+      write_pointer <= write_pointer ^ transfer;
+      read_pointer  <= read_pointer ^ pop;
+      held          <= held_next;
     end
   end
 
@@ -59,23 +59,41 @@ module rrt_lane_input
     if (early_reset) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= initialized && !(capture_valid_next && hold_valid_next);
+      desc_ready <= initialized && (held_next != 2'd2);
     end
   end
 
-  // Capture at the transfer edge, with the fabric time of that edge
+  // ==========================================================================
+  // Entries, with the fabric time of the transfer edge
+  // ==========================================================================
+
   always_ff @(posedge clock) begin
-    if (desc_ready) begin
-      capture_data    <= desc_data;
-      capture_arrival <= fabric_time;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (desc_ready && (write_pointer == entry[0])) begin
+        entry_data[entry]    <= desc_data;
+        entry_arrival[entry] <= fabric_time;
+      end
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (move) begin
-      hold_data    <= capture_data;
-      hold_arrival <= capture_arrival;
+  // Delay of each entry, formed before the head select so that the select
+  // is the last step. Signed difference, held to 0 below and to 18 bits above.
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      entry_difference[entry] = entry_arrival[entry] - entry_data[entry][DESC_SEND_TIME_LSB +: TIME_BITS];
+      if (entry_difference[entry][TIME_BITS-1]) begin
+        entry_delay[entry] = '0;
+      end else if (entry_difference[entry][TIME_BITS-2:DELAY_BITS] != '0) begin
+        entry_delay[entry] = DELAY_MAX;
+      end else begin
+        entry_delay[entry] = entry_difference[entry][DELAY_BITS-1:0];
+      end
     end
   end
+
+  // Oldest descriptor
+  assign head_valid = held != '0;
+  assign head_data  = entry_data[read_pointer];
+  assign head_delay = entry_delay[read_pointer];
 
 endmodule

@@ -30,7 +30,10 @@ package rrt_pkg;
   localparam int CHECK_BITS    = 7;
   localparam int STATE_BITS    = DATA_BITS + WINDOW;
   localparam int SUM_BITS      = 25;
-  localparam int NEAR_SOURCES  = 4;
+  localparam int NEAR_SOURCES  = 3;
+  localparam int SLICE_BITS    = 16;
+  localparam int STATE_SLICES  = (STATE_BITS + SLICE_BITS - 1) / SLICE_BITS;
+  localparam int BITMAP_SLICES = WINDOW / SLICE_BITS;
 
   localparam logic [DELAY_BITS-1:0] DELAY_MAX = '1;
 
@@ -81,7 +84,8 @@ package rrt_pkg;
     logic [WINDOW-1:0] bitmap;
   } state_t;
 
-  // Nearest is one-hot over the newest same-row packet at distances 2 to 5.
+  // Distance 1 and 2 flag a same-row packet sent one and two cycles before;
+  // nearest is one-hot over the newest same-row packet at distances 3 to 5.
   typedef struct packed {
     logic                    lane;
     logic [ROW_BITS-1:0]     row;
@@ -89,6 +93,7 @@ package rrt_pkg;
     logic [PATH_BITS-1:0]    path;
     logic [DELAY_BITS-1:0]   delay;
     logic                    distance_1;
+    logic                    distance_2;
     logic [NEAR_SOURCES-1:0] nearest;
   } packet_t;
 

@@ -59,8 +59,16 @@ module rrt_registers
 
   logic [3:0]            lane_0_kinds;
   logic [3:0]            lane_1_kinds;
-  logic [3:0]            increment [COUNTERS];
-  logic [31:0]           counter   [COUNTERS];
+  logic [3:0]            increment     [COUNTERS];
+  logic [3:0]            pending       [COUNTERS];
+  logic [15:0]           counter_low   [COUNTERS];
+  logic [15:0]           counter_high  [COUNTERS];
+  logic [COUNTERS-1:0]   carry;
+  logic [3:0]            counter_index;
+  logic [15:0]           selected_low;
+  logic [15:0]           selected_high;
+  logic                  selected_carry;
+  logic [31:0]           counter_value;
 
   logic                  known;
   logic                  writable;
@@ -96,15 +104,15 @@ module rrt_registers
         writable  = 1'b1;
       end
       ADDRESS_HOLE_THRESHOLD:      read_data = '0;
-      ADDRESS_COUNT_IN_ORDER:      read_data = counter[IN_ORDER];
-      ADDRESS_COUNT_OUT_OF_ORDER:  read_data = counter[OUT_OF_ORDER];
-      ADDRESS_COUNT_DUPLICATE:     read_data = counter[DUPLICATE];
-      ADDRESS_COUNT_BEYOND_WINDOW: read_data = counter[BEYOND_WINDOW];
-      ADDRESS_COUNT_CORRECTED:     read_data = counter[CORRECTED];
-      ADDRESS_COUNT_UNCORRECTED:   read_data = counter[UNCORRECTED];
-      ADDRESS_COUNT_HOLES:         read_data = counter[HOLES];
-      ADDRESS_COUNT_COLLISIONS:    read_data = counter[COLLISIONS];
-      ADDRESS_COUNT_SKEW_LOST:     read_data = counter[SKEW_LOST];
+      ADDRESS_COUNT_IN_ORDER,
+      ADDRESS_COUNT_OUT_OF_ORDER,
+      ADDRESS_COUNT_DUPLICATE,
+      ADDRESS_COUNT_BEYOND_WINDOW,
+      ADDRESS_COUNT_CORRECTED,
+      ADDRESS_COUNT_UNCORRECTED,
+      ADDRESS_COUNT_HOLES,
+      ADDRESS_COUNT_COLLISIONS,
+      ADDRESS_COUNT_SKEW_LOST:     read_data = counter_value;
       default:                     known     = 1'b0;
     endcase
   end
@@ -197,14 +205,39 @@ module rrt_registers
     increment[SKEW_LOST]     = 4'(skew_lost[0]) + 4'(skew_lost[1]);
   end
 
+  // The increment is registered, and each counter adds in two halves, the
+  // upper half a cycle after the carry of the lower. A read adds a carry
+  // still on its way, so it returns the whole count of the increments taken.
   always_ff @(posedge clock) begin
     for (int index = 0; index < COUNTERS; index++) begin
       if (reset) begin
-        counter[index] <= '0;
+        pending[index]      <= '0;
+        counter_low[index]  <= '0;
+        counter_high[index] <= '0;
+        carry[index]        <= 1'b0;
       end else begin
-        counter[index] <= counter[index] + 32'(increment[index]);
+        pending[index]                     <= increment[index];
+        {carry[index], counter_low[index]} <= {1'b0, counter_low[index]} + 17'(pending[index]);
+        counter_high[index]                <= counter_high[index] + 16'(carry[index]);
       end
     end
   end
+
+  assign counter_index = 4'(access_address - ADDRESS_COUNT_IN_ORDER);
+
+  always_comb begin
+    selected_low   = '0;
+    selected_high  = '0;
+    selected_carry = 1'b0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (counter_index == 4'(index)) begin
+        selected_low   = counter_low[index];
+        selected_high  = counter_high[index];
+        selected_carry = carry[index];
+      end
+    end
+  end
+
+  assign counter_value = {selected_high + 16'(selected_carry), selected_low};
 
 endmodule

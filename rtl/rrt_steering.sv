@@ -1,5 +1,5 @@
 // ============================================================================
-// rrt_steering.sv    Bank map, collision stall, hazard tags, delay
+// rrt_steering.sv    Bank map, collision stall, hazard tags
 // ============================================================================
 
 module rrt_steering
@@ -11,7 +11,7 @@ module rrt_steering
   // Lane heads
   input  logic [1:0]             head_valid,
   input  logic [DESC_BITS-1:0]   head_data    [2],
-  input  logic [TIME_BITS-1:0]   head_arrival [2],
+  input  logic [DELAY_BITS-1:0]  head_delay   [2],
   output logic [1:0]             pop,
 
   // Hole queue nearly full
@@ -49,9 +49,6 @@ module rrt_steering
   logic [HISTORY-1:0]      seen          [2];
   logic [1:0]              seen_last;
   logic [NEAR_SOURCES-1:0] nearest       [2];
-
-  logic [TIME_BITS-1:0]    difference    [2];
-  logic [DELAY_BITS-1:0]   delay         [2];
   packet_t                 packet        [2];
 
   // ==========================================================================
@@ -138,28 +135,10 @@ module rrt_steering
     end
   end
 
-  // Newest of distances 2 to 5
+  // Newest of distances 3 to 5
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      nearest[lane] = seen[lane] & (~seen[lane] + 1'b1);
-    end
-  end
-
-  // ==========================================================================
-  // Delay
-  // ==========================================================================
-
-  // Signed difference, held to 0 below and to 18 bits above
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      difference[lane] = head_arrival[lane] - head_data[lane][DESC_SEND_TIME_LSB +: TIME_BITS];
-      if (difference[lane][TIME_BITS-1]) begin
-        delay[lane] = '0;
-      end else if (difference[lane][TIME_BITS-2:DELAY_BITS] != '0) begin
-        delay[lane] = DELAY_MAX;
-      end else begin
-        delay[lane] = difference[lane][DELAY_BITS-1:0];
-      end
+      nearest[lane] = seen[lane][HISTORY-1:1] & (~seen[lane][HISTORY-1:1] + 1'b1);
     end
   end
 
@@ -167,15 +146,17 @@ module rrt_steering
   // Steering register
   // ==========================================================================
 
-  // Fields in packet order: lane, row, seq, path, delay, distance 1, nearest
+  // Fields in packet order: lane, row, seq, path, delay, distances 1 and 2,
+  // nearest
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       packet[lane] = {lane[0],
                       head_flow[lane][FLOW_BITS-1:BANK_BITS],
                       head_data[lane][DESC_SEQ_LSB +: SEQ_BITS],
                       head_data[lane][DESC_PATH_LSB +: PATH_BITS],
-                      delay[lane],
+                      head_delay[lane],
                       seen_last[lane],
+                      seen[lane][0],
                       nearest[lane]};
     end
   end
