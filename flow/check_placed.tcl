@@ -29,7 +29,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # warns.
 set mode $::env(CHECK_MODE)
 set sdc $::env(SDC_[string toupper $mode])
-set log $::env(REPORT_DIR)/check_sdc_$mode.log
+set log $::env(REPORT_DIR)/check_[file rootname [file tail $sdc]].log
 sta::redirect_file_begin $log
 set result [catch {
   read_sdc $sdc
