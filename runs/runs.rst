@@ -16,6 +16,7 @@ Run    Commit      Netlist        Stage reached   WNS (ps)  TNS (ns)     Hold   
 =====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
 r01    d5a1d45     PATHS 24       synthesis       -113      -53.9        \-      \-        \-     13,096      ``r01_first_synthesis.rst``
 r02    d5a1d45     PATHS 24       placement       -318      -835.9       \-      \-        \-     14,997      ``r02_first_placement.rst``
+r03    c8ee6df     PATHS 24       placement       -140      -27.8        \-      \-        \-     17,291      ``r03_timing_round.rst``
 =====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
 
 Area is the standard cell area without macros (6,604 um2 for the 24 SRAMs).

@@ -8,7 +8,7 @@ beyond window) seven cycles after acceptance. Missing packets leave as hole
 reports, path delays as skew messages, and a 16-bit register ring holds the
 counters. The block is implemented flat in ASAP7 at 1.125 GHz with 24 macros.
 
-![Placed layout of run r02, commit d5a1d45](runs/layout_placed.png)
+![Placed layout of run r03, commit c8ee6df](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL, its bench and the flow through
 detailed placement are in place; clock trees, routing, GDS and the whole
@@ -21,21 +21,21 @@ measurement, with the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS -318 ps after placement | r02, d5a1d45 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS -140 ps, TNS -27.8 ns after placement | r03, c8ee6df |
 | Sustained throughput, uniform flows | >= 1.75 per cycle | 1.878 per cycle | bench workload, 1f1d13e |
 | Verdict latency without contention | <= 8 cycles | 7 cycles, checked on every verdict | bench, 1f1d13e |
-| Size | about 50,000 cells | 90,468 logic cells at PATHS = 24 | r01, d5a1d45 |
-| Utilization | 48% | 47.0% after detailed placement | r02, d5a1d45 |
-| Outline aspect | height 1.6 x width | core 170.1 x 272.2 um (1.600) | r02, d5a1d45 |
-| SLVT share | <= 32% of cells | 8.3% at synthesis | r01, d5a1d45 |
-| Static IR drop per rail | <= 3% | 1.56% (placement estimate) | r02 |
-| Signal layers | M1 to M7, every third M7 track clear | 899 of 2,698 M7 tracks obstructed | r02 |
-| Mutants caught | >= 85% all, >= 70% control | 28 of 30, 19 of 20 | bench round 2 |
-| RTL coverage | >= 90% lines and branches | 100% lines, 99.6% branches | bench round 2 |
+| Size | about 50,000 cells | 104,359 logic cells at PATHS = 24 | r03, c8ee6df |
+| Utilization | 48% | 46.7% after detailed placement | r03, c8ee6df |
+| Outline aspect | height 1.6 x width | core 179.0 x 287.3 um (1.605) | r03, c8ee6df |
+| SLVT share | <= 32% of cells | 9.0% at synthesis | r03, c8ee6df |
+| Static IR drop per rail | <= 3% | 1.56% (placement estimate on an earlier netlist, not sign-off) | r02 |
+| Signal layers | M1 to M7, every third M7 track clear | 949 of 2,848 M7 tracks obstructed | r03 |
+| Mutants caught | >= 85% all, >= 70% control | 29 of 30, 18 of 20 | CI run on c8ee6df |
+| RTL coverage | >= 90% lines and branches | 99.8% lines, 99.2% branches | CI run on c8ee6df |
 | Hold at FF, 8 ps uncertainty | >= 0 | not measured (no clock tree yet) | |
 
-The figures of r01 and r02 come from commit d5a1d45; the RTL has changed
-since for timing, and the next placed run replaces them.
+The figures come from commit c8ee6df unless the table says otherwise. The
+RTL timing work goes on, so the next placed run replaces them.
 
 ## Status
 
@@ -52,9 +52,10 @@ Closed:
 
 Open:
 
-- Placed timing misses the 888 ps period by 318 ps (W1 loop of the window
-  unit after a high-fanout read register). RTL timing work is under way.
-- The size is about 90,000 logic cells, not the 50,000 first planned. No
+- Placed timing misses the 888 ps period by 140 ps (r03), in the W0 and W1
+  stages of the window units. The issue's target is a WNS no worse than about
+  -45 ps after placement.
+- The size is about 104,000 logic cells, not the 50,000 first planned. No
   accepted `PATHS` value (24 to 40) reaches the plan's figure, so `PATHS` is
   24 and the plan records the corrected size. The locked limits give 100,000
   as the planned size.
@@ -62,9 +63,12 @@ Open:
   run yet.
 - Second-review case S3 (only the base hole of a flow is reported) is not
   fixed; see `doc/design_review.rst`.
-- Mutant survivors: a skew path's clock gate enable (power only), the eighth
-  bit of a skew sample count (never reaches 128 or more), and a verdict line
-  valid bit that only a one-cycle core reset reaches.
+- Mutant survivors of the CI draw on c8ee6df, each still to be answered by a
+  better test: a base bit of the advance test in a window unit, a constant in
+  the skew port's reset, and a verdict line valid bit that only a one-cycle
+  core reset reaches. Earlier draws also left a skew path's clock gate enable
+  (power only) and the eighth bit of a skew sample count, which never reaches
+  128 or more.
 
 ## Building
 
