@@ -41,7 +41,19 @@ state slice and W0's position registers::
     g_bank[4].u_bank.u_window.w1_slice_wrap[4]/D     812.52  952.58  -140.05
     g_bank[3].u_bank.u_window.w0_w2_position[7]/D    833.99  973.30  -139.31
 
-The RTL round that follows works on these two groups. The figures are at the
+The two paths that the plan budgets were reported on the same database
+(OpenSTA, SS, placement estimate) and are given in the following table.
+
+========================================  =========  ===========================================
+Path                                      Slack      Worst endpoint
+========================================  =========  ===========================================
+SRAM read to the read register            -17.1 ps   ``g_bank[5].u_bank.read_empty``
+W1 loop (W1 registers to W1 registers)    -108.6 ps  ``g_bank[4].u_bank.u_window.w1_slice_wrap[4]``
+Any path into W1 registers                -140.1 ps  the same endpoint, from W0
+========================================  =========  ===========================================
+
+The SRAM read path misses only where the empty-marker test follows the
+correction. The RTL round that follows works on these groups. The figures are at the
 SS corner with the placement parasitic estimate; hold, the clock tree and
 routing were not run. The flip-flops and cells added for timing are counted
 above; none was added for size.

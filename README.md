@@ -53,7 +53,8 @@ Closed:
 Open:
 
 - Placed timing misses the 888 ps period by 140 ps (r03), in the W0 and W1
-  stages of the window units. The issue's target is a WNS no worse than about
+  stages of the window units. The W1 loop has -108.6 ps and the SRAM read
+  path -17.1 ps. The issue's target is a WNS no worse than about
   -45 ps after placement.
 - The size is about 104,000 logic cells, not the 50,000 first planned. No
   accepted `PATHS` value (24 to 40) reaches the plan's figure, so `PATHS` is
