@@ -29,8 +29,12 @@ set parameters {}
 foreach setting $::env(SYNTH_PARAMETERS) {
     lappend parameters -G $setting
 }
+# The block has no inferred memories: its arrays are register files and
+# delay lines that stay flip-flops under their own names. Inferred as
+# memories, they were mapped back to registers renamed and merged, which the
+# comparison with the RTL could not match.
 read_slang -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions \
-    {*}$parameters {*}$::env(RTL_FILES)
+    --no-implicit-memories {*}$parameters {*}$::env(RTL_FILES)
 setattr -unset init
 
 hierarchy -check -top $design
@@ -46,7 +50,15 @@ yosys rename -wire t:\$*dff* t:\$*dlatch*
 
 # Carry chains become Kogge-Stone prefix trees. The kit's full and half adder
 # cells are left to ABC, because mapped directly they make slow carry paths.
-synth -flatten -top $design -noabc -extra-map +/choices/kogge-stone.v
+# Equal registers of different modules, such as the steering's hazard
+# history and the verdict return's delay line, are kept apart through the
+# generic passes, so that every RTL register keeps a partner in the
+# netlist. The flag is taken off before mapping, and registers without a
+# load or with a constant input are then removed as before.
+synth -top $design -run begin:coarse
+yosys proc
+setattr -set keep 1 t:\$*dff*
+synth -flatten -top $design -noabc -extra-map +/choices/kogge-stone.v -run coarse:
 
 splitnets
 yosys rename -wire t:\$_*DFF* t:\$_*LATCH*
@@ -54,6 +66,9 @@ yosys rename -wire t:\$_*DFF* t:\$_*LATCH*
 chformal -remove
 delete t:\$print
 opt -purge
+setattr -unset keep t:\$_*DFF*
+opt_dff
+opt_clean -purge
 
 # ----------------------------------------------------------------------------
 # Technology mapping
