@@ -160,6 +160,25 @@ ROUTE_LAYER_ADJUSTMENTS := M2:0.5 M3:0.4 M4:0.25 M5:0.25 M6:0.25 M7:0.25
 # cells beside it.
 FILL_CELLS              := $(foreach flavor,L SL R,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
 
+# ----------------------------------------------------------------------------
+# Repair of the routed design
+# ----------------------------------------------------------------------------
+
+# Buffer between an input port and the gates behind it
+PORT_BUFFER             := BUFx2_ASAP7_75t_L
+
+# Repair targets, in percent of the slew and capacitance limits and in ps of
+# setup slack, above what the extracted routing gives. Repaired nets are
+# estimated until the final extraction, and the margins cover that.
+REPAIR_SLEW_MARGIN      := 10
+REPAIR_CAP_MARGIN       := 10
+REPAIR_SETUP_MARGIN_PS  := 5
+REPAIR_TNS              := 100
+
+# Passes of the detailed router over the rerouted nets and the violations
+# left by the full route
+REPAIR_ROUTE_ITERATIONS := 20
+
 RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS                := $(foreach flavor,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 # The fakeregfile macros have no layout in the kit and stay empty in the GDS.

@@ -1,0 +1,318 @@
+# =============================================================================
+# repair.tcl    Timing, slew and routing repair on the routed design
+# =============================================================================
+#
+# openroad -exit -no_init -threads 4 flow/repair.tcl
+# Environment: REPAIR_STEP (extract or repair), IN_DB, IN_SPEF, OUT_DB,
+# OUT_SPEF, IN_DRC, SDC_FUNC, LIB_SLOW, LIB_FAST, PLATFORM_DIR, REPORT_DIR,
+# RCX_RULES, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, MIN_CLOCK_ROUTING_LAYER,
+# ROUTE_LAYER_ADJUSTMENTS, PORT_BUFFER, REPAIR_SLEW_MARGIN,
+# REPAIR_CAP_MARGIN, REPAIR_SETUP_MARGIN_PS, REPAIR_TNS, HOLD_MARGIN_PS,
+# REPAIR_ROUTE_ITERATIONS
+
+set step       $::env(REPAIR_STEP)
+set start_time [clock milliseconds]
+file mkdir $::env(REPORT_DIR)
+
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc elapsed {start} {
+  return [format "%.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+proc peak_memory_gb {} {
+  set handle [open /proc/[pid]/status]
+  set status [read $handle]
+  close $handle
+  regexp {VmHWM:\s+(\d+)} $status - kilobytes
+  return [format "%.1f" [expr {$kilobytes / 1048576.0}]]
+}
+
+# =============================================================================
+# Extraction
+# =============================================================================
+#
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own and the repair reads its SPEF.
+
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 rcx
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OUT_SPEF)
+  return
+}
+
+# =============================================================================
+# Timing setup
+# =============================================================================
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners ss ff
+foreach library $::env(LIB_SLOW) {
+  read_liberty -corner ss $library
+}
+foreach library $::env(LIB_FAST) {
+  read_liberty -corner ff $library
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source flow/free_test_inputs.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner ss $::env(IN_SPEF)
+read_spef -corner ff $::env(IN_SPEF)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  lassign [split $adjustment :] layer share
+  set_global_routing_layer_adjustment $layer $share
+}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+proc figures {} {
+  return [list \
+    setup_wns [format "%.1f ps" [worst_slack -max]] \
+    setup_tns [format "%.1f ps" [total_negative_slack -max]] \
+    hold_wns  [format "%.1f ps" [worst_slack -min]] \
+    hold_tns  [format "%.1f ps" [total_negative_slack -min]] \
+    slew_pins [sta::max_slew_violation_count] \
+    cap_pins  [sta::max_capacitance_violation_count]]
+}
+
+set figures_before [figures]
+
+# Placement and connections before repair
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] \
+    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# =============================================================================
+# Input port buffers
+# =============================================================================
+#
+# An input that reaches anything but a buffer or the data, scan or scan
+# enable pin of a flip-flop gets a buffer beside its pin, so that the
+# block's input load is one known cell. A reset synchronizer's reset pin
+# counts as logic here.
+
+proc direct_load {iterm} {
+  set master_name [[[$iterm getInst] getMaster] getName]
+  set pin_name    [[$iterm getMTerm] getName]
+  if {[regexp {^BUF} $master_name]} {
+    return 1
+  }
+  return [expr {[regexp {^(DFF|SDF)} $master_name] && $pin_name in {D SI SE}}]
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+set buffered_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set net [$bterm getNet]
+  set needs_buffer 0
+  foreach iterm [$net getITerms] {
+    if {![direct_load $iterm]} {
+      set needs_buffer 1
+    }
+  }
+  if {!$needs_buffer} {
+    continue
+  }
+  set port_name [$bterm getName]
+  set base_name [regsub -all {[^A-Za-z0-9_]} $port_name _]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+    -location [list $x $y] -buffer_name input_buffer_$base_name \
+    -net_name ${base_name}_buffered
+  lappend buffered_ports $port_name
+}
+
+# =============================================================================
+# Slew, capacitance, setup and hold
+# =============================================================================
+
+set step_start [clock milliseconds]
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+set design_seconds [elapsed $step_start]
+
+set step_start [clock milliseconds]
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) \
+  -repair_tns $::env(REPAIR_TNS) -verbose
+set setup_seconds [elapsed $step_start]
+
+set step_start [clock milliseconds]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+set hold_seconds [elapsed $step_start]
+
+set figures_repaired [figures]
+
+# =============================================================================
+# Legalization of new and changed cells
+# =============================================================================
+#
+# Every cell that repair left alone is locked while the new and resized
+# cells are legalized, so that no routed cell moves, and is given its old
+# status back afterwards.
+
+set changed_insts {}
+set locked_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name]} {
+    lappend changed_insts $inst
+    continue
+  }
+  lassign [dict get $placed_before $name] master_name x y status
+  if {[[$inst getMaster] getName] ne $master_name} {
+    lappend changed_insts $inst
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_insts $inst
+  }
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked_insts {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# =============================================================================
+# Incremental routing
+# =============================================================================
+#
+# A net is routed again when its pins changed, when a cell on it was added,
+# resized or moved, or when it is named in a violation of the detailed
+# route. The router then works on those nets and the violations left.
+
+set reroute_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set reroute_nets $name $net
+  }
+}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute_nets [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name]} {
+    lassign [dict get $placed_before $name] master_name x y status
+    if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set reroute_nets [$net getName] $net
+        }
+      }
+    }
+  }
+}
+
+set violation_nets 0
+set handle [open $::env(IN_DRC)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*srcs:} $line]} {
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute_nets [$net getName]]} {
+        dict set reroute_nets [$net getName] $net
+        incr violation_nets
+      }
+    }
+  }
+}
+close $handle
+
+dict for {name net} $reroute_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set step_start [clock milliseconds]
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/repair_congestion.rpt
+set global_seconds [elapsed $step_start]
+
+set drc_file $::env(REPORT_DIR)/repair_drc.rpt
+set step_start [clock milliseconds]
+detailed_route -output_drc $drc_file -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS) -verbose 1
+set detail_seconds [elapsed $step_start]
+set violations [drt::detailed_route_num_drvs]
+
+write_db $::env(OUT_DB)
+
+# =============================================================================
+# Report
+# =============================================================================
+#
+# Slacks before repair are from the extracted parasitics, and after it from
+# those parasitics with estimates for the repaired nets. The final stage
+# extracts the repaired routing again.
+
+set report [open $::env(REPORT_DIR)/repair.rpt w]
+puts $report [format "%-24s %16s %16s" figure before repaired]
+foreach {name value} $figures_before {
+  puts $report [format "%-24s %16s %16s" $name $value [dict get $figures_repaired $name]]
+}
+puts $report ""
+puts $report [format "%-24s %s" buffered_ports [expr {[llength $buffered_ports] ? $buffered_ports : "none"}]]
+puts $report [format "%-24s %d" cells_changed [llength $changed_insts]]
+puts $report [format "%-24s %d" nets_rerouted [dict size $reroute_nets]]
+puts $report [format "%-24s %d" nets_from_violations $violation_nets]
+puts $report [format "%-24s %d" drc_violations $violations]
+puts $report [format "%-24s %s s" repair_design $design_seconds]
+puts $report [format "%-24s %s s" repair_setup $setup_seconds]
+puts $report [format "%-24s %s s" repair_hold $hold_seconds]
+puts $report [format "%-24s %s s" global_route $global_seconds]
+puts $report [format "%-24s %s s at %d threads" detailed_route $detail_seconds [ord::thread_count]]
+puts $report [format "%-24s %s s" repair_stage [elapsed $start_time]]
+puts $report [format "%-24s %s GB" peak_memory [peak_memory_gb]]
+close $report
