@@ -189,10 +189,11 @@ picture: $(BUILD_DIR)/4_place_detail.odb
 # Clock tree, routing and final
 # ============================================================================
 
-.PHONY: cts route final gds
+.PHONY: cts route repair final gds
 
-cts:   $(BUILD_DIR)/5_1_cts.odb
-route: $(BUILD_DIR)/5_route.odb
+cts:    $(BUILD_DIR)/5_1_cts.odb
+route:  $(BUILD_DIR)/5_route.odb
+repair: $(BUILD_DIR)/5_4_repair.odb
 final: $(BUILD_DIR)/6_final.odb $(REPORT_DIR)/final_shift.rpt
 gds:   $(BUILD_DIR)/6_final.gds
 
@@ -202,7 +203,10 @@ BACKEND_SETTINGS := $(STAGE_SETTINGS) MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_RO
                     FILL_CELLS RCX_RULES
 GDS_SETTINGS     := DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_ALLOW_EMPTY
 
-export $(BACKEND_SETTINGS) $(GDS_SETTINGS)
+REPAIR_SETTINGS  := $(BACKEND_SETTINGS) PORT_BUFFER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
+                    REPAIR_SETUP_MARGIN_PS REPAIR_TNS REPAIR_ROUTE_ITERATIONS
+
+export $(REPAIR_SETTINGS) $(GDS_SETTINGS)
 
 $(STAMP_DIR)/cts.sha256: $(BUILD_DIR)/4_place_detail.odb flow/cts.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(BACKEND_SETTINGS))
@@ -230,12 +234,31 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route_detail.sha256 | $(LOG_DIR)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_3_route_detail.log
 	mv -f $@.part $@
 
+# Repair of the routed design: extraction in a session of its own, then
+# port buffers, slew, setup and hold repair and incremental routing
+$(STAMP_DIR)/route_extract.sha256: $(BUILD_DIR)/5_route.odb flow/repair.tcl FORCE
+	$(call write_stamp,$(BACKEND_SETTINGS))
+
+$(BUILD_DIR)/5_3_route.spef: $(STAMP_DIR)/route_extract.sha256 | $(LOG_DIR)
+	REPAIR_STEP=extract IN_DB='$(BUILD_DIR)/5_route.odb' OUT_SPEF='$@.part' \
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/5_3_route_extract.log
+	mv -f $@.part $@
+
+$(STAMP_DIR)/repair.sha256: $(BUILD_DIR)/5_3_route.spef flow/repair.tcl flow/free_test_inputs.tcl $(CONSTRAINTS) FORCE
+	$(call write_stamp,$(REPAIR_SETTINGS))
+
+$(BUILD_DIR)/5_4_repair.odb: $(STAMP_DIR)/repair.sha256 | $(LOG_DIR)
+	REPAIR_STEP=repair IN_DB='$(BUILD_DIR)/5_route.odb' IN_SPEF='$(BUILD_DIR)/5_3_route.spef' \
+	IN_DRC='$(REPORT_DIR)/route_drc.rpt' OUT_DB='$@.part' \
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/5_4_repair.log
+	mv -f $@.part $@
+
 # Fill, the final database with its DEF and SPEF, and func timing and IR
-$(STAMP_DIR)/final.sha256: $(BUILD_DIR)/5_route.odb flow/finish.tcl $(CONSTRAINTS) FORCE
+$(STAMP_DIR)/final.sha256: $(BUILD_DIR)/5_4_repair.odb flow/finish.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(BACKEND_SETTINGS))
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sha256 | $(LOG_DIR)
-	FINAL_STEP=fill IN_DB='$(BUILD_DIR)/5_route.odb' OUT_DB='$@.part' \
+	FINAL_STEP=fill IN_DB='$(BUILD_DIR)/5_4_repair.odb' OUT_DB='$@.part' \
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
 	mv -f $@.part $@
 
@@ -250,6 +273,79 @@ $(STAMP_DIR)/gds.sha256: $(BUILD_DIR)/6_final.odb flow/gds.py FORCE
 $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha256 | $(LOG_DIR)
 	klayout -zz -r flow/gds.py -rd in_def='$(BUILD_DIR)/6_final.def' -rd out_gds='$@.part' \
 	  2>&1 | tee $(LOG_DIR)/6_final_gds.log
+	mv -f $@.part $@
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF abstract, a timing model for each corner, netlist, SPEF and the
+# constraints of both modes, from the final database
+
+.PHONY: views
+
+VIEW_DIR     := $(BUILD_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_FILES   := $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v \
+                $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).func.sdc $(VIEW_DIR)/$(DESIGN).shift.sdc \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+
+views: $(VIEW_FILES)
+
+lib_of_corner = $(if $(filter ss,$(1)),$(LIB_SLOW),$(if $(filter ff,$(1)),$(LIB_FAST),$(LIB_TYPICAL)))
+
+$(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+$(VIEW_DIR)/$(DESIGN).spef: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp -f $(BUILD_DIR)/6_final.spef $@
+
+$(VIEW_DIR)/$(DESIGN).lef: $(BUILD_DIR)/6_final.odb flow/abstract.py | $(LOG_DIR)
+	@mkdir -p $(@D)
+	IN_DB='$<' OUT_LEF='$@.part' \
+	openroad -python -exit -no_init flow/abstract.py 2>&1 | tee $(LOG_DIR)/views_lef.log
+	mv -f $@.part $@
+
+# The abstract against the database: pins, obstructed layers and the
+# reserved M7 tracks, and the check's rejection of an abstract that covers
+# them
+.PHONY: check_abstract check_abstract_bad
+
+check_abstract: $(VIEW_DIR)/$(DESIGN).lef
+	openroad -python -exit -no_init scripts/check_abstract.py $(BUILD_DIR)/6_final.odb $< \
+	  > $(LOG_DIR)/check_abstract.log 2>&1 || { grep -h "FAIL" $(LOG_DIR)/check_abstract.log; exit 1; }
+	@grep "^check_abstract" $(LOG_DIR)/check_abstract.log
+
+check_abstract_bad: $(VIEW_DIR)/$(DESIGN).lef
+	sed -f tests/cases/abstract_m7_cover.sed $< > $(VIEW_DIR)/abstract_m7_cover.lef
+	@if openroad -python -exit -no_init scripts/check_abstract.py $(BUILD_DIR)/6_final.odb \
+	    $(VIEW_DIR)/abstract_m7_cover.lef > $(LOG_DIR)/check_abstract_bad.log 2>&1; then \
+	   echo "check_abstract: accepted an abstract that covers the reserved M7 tracks" >&2; exit 1; \
+	 else \
+	   grep "^FAIL M7 reservation" $(LOG_DIR)/check_abstract_bad.log \
+	     || { echo "check_abstract: failed for another reason" >&2; tail -5 $(LOG_DIR)/check_abstract_bad.log; exit 1; }; \
+	   echo "check_abstract: covered M7 tracks rejected as expected"; \
+	 fi
+
+$(VIEW_DIR)/$(DESIGN).v: $(BUILD_DIR)/6_final.odb flow/views.tcl | $(LOG_DIR)
+	@mkdir -p $(@D)
+	VIEW_STEP=netlist IN_DB='$<' OUT_FILE='$@.part' \
+	$(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_netlist.log 2>&1
+	mv -f $@.part $@
+
+$(VIEW_DIR)/$(DESIGN).%.sdc: $(BUILD_DIR)/6_final.odb flow/views.tcl $(CONSTRAINTS) | $(LIB_SLOW) $(LOG_DIR)
+	@mkdir -p $(@D)
+	VIEW_STEP=sdc SDC_MODE='constraints/$(DESIGN).$*.sdc' IN_DB='$<' \
+	IN_SPEF='$(BUILD_DIR)/6_final.spef' OUT_FILE='$@.part' \
+	$(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_sdc_$*.log 2>&1
+	mv -f $@.part $@
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl $(CONSTRAINTS) | $(LIBRARIES) $(LOG_DIR)
+	@mkdir -p $(@D)
+	VIEW_STEP=liberty VIEW_CORNER=$* LIB_VIEW='$(call lib_of_corner,$*)' IN_DB='$<' \
+	IN_SPEF='$(BUILD_DIR)/6_final.spef' OUT_FILE='$@.part' \
+	$(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_liberty_$*.log 2>&1
 	mv -f $@.part $@
 
 # ============================================================================
@@ -321,8 +417,8 @@ ci:
 # Sign-off
 # ============================================================================
 
-# Every result from the committed files to GDS, then the whole sign-off run
-# and the project's own checks of what it does not measure. Each part runs
+# Every result from the committed files to GDS, then the whole sign-off run,
+# the project's own checks of what it does not measure and the hand-off views. Each part runs
 # even when one before it failed, and the target fails unless all pass and
 # the verdict is SIGNOFF PASS. RECORD=1 writes the figures to runs/signoff.csv.
 SIGNOFF_OUT    := $(BUILD_DIR)/signoff
@@ -340,6 +436,9 @@ signoff: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final_shift.rpt
 	$(MAKE) scan_shift_bad || echo "scan_shift_bad" >> $(SIGNOFF_FAILED)
 	$(MAKE) four_state || echo "four_state" >> $(SIGNOFF_FAILED)
 	$(MAKE) four_state_bad || echo "four_state_bad" >> $(SIGNOFF_FAILED)
+	$(MAKE) views || echo "views" >> $(SIGNOFF_FAILED)
+	$(MAKE) check_abstract || echo "check_abstract" >> $(SIGNOFF_FAILED)
+	$(MAKE) check_abstract_bad || echo "check_abstract_bad" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 	   echo "signoff: not passed:" $$(cat $(SIGNOFF_FAILED)) >&2; exit 1; \
 	 fi

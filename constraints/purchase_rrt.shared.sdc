@@ -17,7 +17,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing models leave the driver out, as the chip times its own.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

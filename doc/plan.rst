@@ -472,6 +472,57 @@ early by 22.4 ps and three by just over 30 ps (30.0, 30.1 and 30.7 ps as
 rounded in the report). At FF the leads are 16 to 24 ps. Hold repair
 inserted 3,565 buffers.
 
+8.7 Repair after routing
+------------------------
+
+The routed design is repaired in a stage of its own before fill. The
+routing is extracted in a separate session, because extraction drops the
+router's patches from the database in memory. The repair then reads that
+SPEF at both corners and works in this order:
+
+* a buffer beside the pin of each input port that reaches anything but a
+  buffer or the data, scan or scan enable pin of a flip-flop, so that the
+  block's input load is one known cell;
+* slew and capacitance repair with 10% margin on the limits;
+* setup repair at SS with 5 ps of margin, and hold repair with 5 ps at SS
+  and FF, ``scan_en`` and ``test_mode`` left free as after the clock tree.
+
+Cells that repair left alone are locked while the new and resized cells are
+legalized, so no routed cell moves. The wires of every net whose pins
+changed, or that touches a new, resized or moved cell, or that the detailed
+route reported in a violation, are removed, and incremental global and
+detailed routing route those nets again with up to 20 passes over the
+violations. The final stage then fills and extracts the repaired layout
+again.
+
+8.8 Hand-off views
+------------------
+
+``make views`` writes the views that the chip integrates from the final
+database. They are listed in the following table.
+
+=========================  ================================================
+File                       Contents
+=========================  ================================================
+``purchase_rrt.gds``       layout, the SRAMs as empty cells
+``purchase_rrt.lef``       abstract: pins, and obstructions on M1 to M8
+``purchase_rrt_ss.lib``    timing model at SS, likewise ``_tt`` and ``_ff``
+``purchase_rrt.v``         netlist without fill
+``purchase_rrt.spef``      extracted parasitics
+``purchase_rrt.func.sdc``  constraints of mode ``func`` with resolved budgets
+``purchase_rrt.shift.sdc`` constraints of mode ``shift``
+=========================  ================================================
+
+The abstract covers M1 to M8 except for one spacing around each pin, and on
+M7 it also leaves every reserved track and one spacing on either side
+clear. The power and ground pins are the M9 straps. A check holds the
+abstract to the database's pins and to the reserved tracks, and is seen to
+reject an abstract that covers them. Each timing model is written in a
+session with only its own corner loaded, since with several corners loaded
+the fast model took the slow clock-to-output. The models leave out the
+input driver of the block's constraints, because the chip times its own
+drivers.
+
 9. Timing budget
 ================
 
