@@ -41,7 +41,7 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 rcx
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OUT_SPEF)
-  return
+  exit 0
 }
 
 # =============================================================================
