@@ -198,7 +198,7 @@ final: $(BUILD_DIR)/6_final.odb $(REPORT_DIR)/final_shift.rpt
 gds:   $(BUILD_DIR)/6_final.gds
 
 BACKEND_SETTINGS := $(STAGE_SETTINGS) MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
-                    SRAM_CLOCK_LEAD_PS SRAM_CLOCK_DELAY SRAM_CLOCK_TRUNKS SRAM_CLOCK_DRIVER \
+                    SRAM_CLOCK_LEAD_PS SRAM_CLOCK_LEAD_AIM_PS SRAM_CLOCK_DELAY SRAM_CLOCK_TRUNKS SRAM_CLOCK_DRIVER \
                     SRAM_CLOCK_LEAF CTS_REPAIR_TNS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS \
                     FILL_CELLS RCX_RULES
 GDS_SETTINGS     := DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_ALLOW_EMPTY
@@ -424,6 +424,13 @@ ci:
 SIGNOFF_OUT    := $(BUILD_DIR)/signoff
 SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
 
+# The own checks run as sub-makes that take the stage results as they stand.
+# Without these, a sub-make in run r08 rebuilt the stages from synthesis on.
+STAGE_RESULTS  := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_floorplan.odb 3_place_global.odb \
+                  3_scan_chains.odb 4_place_detail.odb 5_1_cts.odb 5_2_route_global.odb \
+                  5_route.odb 5_3_route.spef 5_4_repair.odb 6_final.odb 6_final.gds
+CHECK_MAKE     := $(MAKE) $(foreach result,$(STAGE_RESULTS),-o $(BUILD_DIR)/$(result))
+
 signoff: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final_shift.rpt
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
@@ -432,13 +439,13 @@ signoff: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final_shift.rpt
 	openroad -python -exit -no_init scripts/check_layout.py $(BUILD_DIR)/6_final.odb \
 	  || echo "check_layout" >> $(SIGNOFF_FAILED)
 	scripts/check_layout_bad.sh $(BUILD_DIR)/4_place_detail.odb || echo "check_layout_bad" >> $(SIGNOFF_FAILED)
-	$(MAKE) scan_shift SCAN_SHIFT_DB=$(BUILD_DIR)/6_final.odb || echo "scan_shift" >> $(SIGNOFF_FAILED)
-	$(MAKE) scan_shift_bad || echo "scan_shift_bad" >> $(SIGNOFF_FAILED)
-	$(MAKE) four_state || echo "four_state" >> $(SIGNOFF_FAILED)
-	$(MAKE) four_state_bad || echo "four_state_bad" >> $(SIGNOFF_FAILED)
-	$(MAKE) views || echo "views" >> $(SIGNOFF_FAILED)
-	$(MAKE) check_abstract || echo "check_abstract" >> $(SIGNOFF_FAILED)
-	$(MAKE) check_abstract_bad || echo "check_abstract_bad" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) scan_shift SCAN_SHIFT_DB=$(BUILD_DIR)/6_final.odb || echo "scan_shift" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) scan_shift_bad || echo "scan_shift_bad" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) four_state || echo "four_state" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) four_state_bad || echo "four_state_bad" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) views || echo "views" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) check_abstract || echo "check_abstract" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) check_abstract_bad || echo "check_abstract_bad" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 	   echo "signoff: not passed:" $$(cat $(SIGNOFF_FAILED)) >&2; exit 1; \
 	 fi

@@ -138,6 +138,11 @@ MIN_CLOCK_ROUTING_LAYER := M4
 # A bank's branch is a chain of delay buffers at its tap, a trunk buffer
 # sized from the list, weakest first, the driver, and a leaf per macro.
 SRAM_CLOCK_LEAD_PS      := 25 30
+
+# The search stops only inside this narrower window. In run r08 four banks
+# ended 0.1 to 0.7 ps above the limit, where a search that stopped at the
+# first setting inside the limits had left them before repair and legalization.
+SRAM_CLOCK_LEAD_AIM_PS  := 26.5 28.5
 SRAM_CLOCK_DELAY        := BUFx2_ASAP7_75t_L
 SRAM_CLOCK_TRUNKS       := BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
                            BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L

@@ -186,7 +186,8 @@ proc sram_arrival_ps {bank corner} {
 # tree, because the bank's clock gate closes while writes are due.
 
 lassign $::env(SRAM_CLOCK_LEAD_PS) lead_low lead_high
-set lead_target    [expr {($lead_low + $lead_high) / 2.0}]
+lassign $::env(SRAM_CLOCK_LEAD_AIM_PS) aim_low aim_high
+set lead_target    [expr {($aim_low + $aim_high) / 2.0}]
 set driver_master  [$db findMaster $::env(SRAM_CLOCK_DRIVER)]
 set leaf_master    [$db findMaster $::env(SRAM_CLOCK_LEAF)]
 set delay_master   [$db findMaster $::env(SRAM_CLOCK_DELAY)]
@@ -396,9 +397,9 @@ for {set round 1} {$round <= 10} {incr round} {
     if {[dict get $state best] eq {} || $miss < [lindex [dict get $state best] 1]} {
       dict set bank_state $bank best [list $setting $miss]
     }
-    if {$lead > $lead_high} {
+    if {$lead > $aim_high} {
       dict set bank_state $bank early [expr {max($setting, [dict get $state early])}]
-    } elseif {$lead < $lead_low && $setting == 0} {
+    } elseif {$lead < $aim_low && $setting == 0} {
       # Late even without added delay: an earlier tap, and the search anew
       set tap_arrival [arrival_ps [lindex [dict get $state tap] 1] ss]
       set delay [expr {[bank_arrival_ps $bank ss] - $lead - $tap_arrival}]
@@ -409,7 +410,7 @@ for {set round 1} {$round <= 10} {incr round} {
       apply_setting $bank 0
       incr open
       continue
-    } elseif {$lead < $lead_low} {
+    } elseif {$lead < $aim_low} {
       dict set bank_state $bank late [expr {min($setting, [dict get $state late])}]
     } else {
       continue
@@ -448,11 +449,11 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 
-# Banks that never entered the window keep their closest setting
+# Banks that never entered the aim keep their closest setting
 set changed 0
 dict for {bank state} $bank_state {
   set lead [dict get $state lead]
-  if {($lead < $lead_low || $lead > $lead_high) && [dict get $state best] ne {}
+  if {($lead < $aim_low || $lead > $aim_high) && [dict get $state best] ne {}
       && [lindex [dict get $state best] 0] != [dict get $state setting]} {
     apply_setting $bank [lindex [dict get $state best] 0]
     incr changed
