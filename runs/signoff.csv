@@ -6,11 +6,11 @@ purchase_rrt,core_area_um2,52375.3
 purchase_rrt,die_area_um2,53918.5
 purchase_rrt,excepted_endpoints,580
 purchase_rrt,exceptions,10
-purchase_rrt,hold_slack_ns,-0.048737
+purchase_rrt,hold_slack_ns,-0.049399
 purchase_rrt,max_delays_ns,0.888
 purchase_rrt,period_ns,0.888
-purchase_rrt,power_mw,276.306
-purchase_rrt,setup_slack_ns,-0.050447
+purchase_rrt,power_mw,276.335
+purchase_rrt,setup_slack_ns,-0.043761
 purchase_rrt,synth_cells,114878
 purchase_rrt,timed_endpoints,91865
-purchase_rrt,wire_length_um,993585
+purchase_rrt,wire_length_um,993709
