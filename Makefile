@@ -9,7 +9,7 @@ SHELL        := /bin/bash
 
 OPENROAD     := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: picture ci ci_function ci_flow ci_early ci_layout check_placed check_placed_bad synth synth_timing floorplan place check_layout signoff model clean FORCE
+.PHONY: picture ci ci_model ci_function ci_flow ci_early ci_layout check_placed check_placed_bad synth synth_timing floorplan place check_layout signoff model clean FORCE
 .DEFAULT_GOAL := synth
 
 synth:        $(BUILD_DIR)/1_synth.v
@@ -397,7 +397,17 @@ four_state_bad:
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-ci_function:
+# Reference model unit tests, and their rejection of wrong expectations
+ci_model:
+	@mkdir -p $(BUILD_DIR)
+	python3 tests/test_model.py
+	@if python3 tests/test_model.py --wrong > $(BUILD_DIR)/test_model_wrong.log 2>&1; then \
+	   echo "test_model: passed with wrong expectations" >&2; exit 1; \
+	 else \
+	   echo "test_model: wrong expectations rejected as expected"; \
+	 fi
+
+ci_function: ci_model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(THREADS) --out $(BUILD_DIR)/signoff_function
 

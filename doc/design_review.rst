@@ -76,8 +76,11 @@ S1     serious   A marker of zero data with reserved check bits is one bit from 
                  at 5,000 until the next reset.
 S2     serious   Empty flow, packets 100 and 103 in consecutive cycles: 103 also  When the distance-1 packet took the fresh path, its fresh state   ``test=empty_flows``
                  takes the fresh path and 101, 102 are later lost as duplicates.  is the view and the later SRAM word's indication is ignored.
-S3     serious   Only the base hole is reported: holes 10 and 12, after 11, 13,   Not fixed yet. A reported-up-to offset in place of the flag,     open
-                 14 and 15 hole 12 waits a round trip for 10's retransmission.    with a count of arrivals beyond each missing number.
+S3     serious   Only the base hole is reported: holes 10 and 12, after 11, 13,   Not fixed. A reported-up-to offset and the count of marks at     ``KnownMisses`` in the model tests,
+                 14 and 15 hole 12 waits a round trip for 10's retransmission.    or above it would replace the flag. The holes that one arrival   an expected failure; open
+                                                                                  makes due are then one run of missing numbers, reported from
+                                                                                  the first clear mark at or above the offset. The two fields
+                                                                                  take 13 bits that the 57-bit context word does not have.
 S4     serious   Base 10 with 12 to 14 held; 10 reports hole 11, then 15 one      Reported is cleared only when the packet in W2 is itself in      ``test=empty_flows``, pipeline model
                  cycle later repeats the advance, clears the flag and reports     order.
                  11 again.

@@ -399,7 +399,7 @@ for {set round 1} {$round <= 10} {incr round} {
     }
     if {$lead > $aim_high} {
       dict set bank_state $bank early [expr {max($setting, [dict get $state early])}]
-    } elseif {$lead < $aim_low && $setting == 0} {
+    } elseif {$lead < $lead_low && $setting == 0} {
       # Late even without added delay: an earlier tap, and the search anew
       set tap_arrival [arrival_ps [lindex [dict get $state tap] 1] ss]
       set delay [expr {[bank_arrival_ps $bank ss] - $lead - $tap_arrival}]
@@ -409,6 +409,10 @@ for {set round 1} {$round <= 10} {incr round} {
       dict set bank_state $bank best {}
       apply_setting $bank 0
       incr open
+      continue
+    } elseif {$lead < $aim_low && $setting == 0} {
+      # Within the limits without added delay, which an earlier tap would
+      # only trade for a longer chain
       continue
     } elseif {$lead < $aim_low} {
       dict set bank_state $bank late [expr {min($setting, [dict get $state late])}]

@@ -2,9 +2,9 @@
 .. r08_clean_rebuild.rst    make signoff from a clean checkout of af753d8
 .. ===========================================================================
 
-========================================
+===========================================
 r08: ``make signoff`` from a clean checkout
-========================================
+===========================================
 
 Run r08 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
 commit af753d8, with an empty build folder. It rebuilt every stage from the

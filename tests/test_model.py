@@ -441,5 +441,21 @@ class SpecificationCases(unittest.TestCase):
         self.assertGreaterEqual(result.descriptors_per_cycle, 1.75)
 
 
+# =============================================================================
+# Requirement cases that the specification does not yet meet
+# =============================================================================
+
+class KnownMisses(unittest.TestCase):
+    # Second-review case S3, listed as hole_beyond_base in signoff/pending.
+    # The specification reports only the hole at the base, and the RTL
+    # follows it, so hole 12 waits until 10 arrives.
+    @unittest.expectedFailure
+    def test_every_hole_after_three_later_arrivals(self):
+        tracker = Tracker()
+        result = tracker.run_segment([offers((0, 5, 9), (1, 5, 11), (2, 5, 13), (3, 5, 14),
+                                             (4, 5, 15)), []])
+        self.assertEqual([report.seq for report in holes(result)], [10, 12])
+
+
 if __name__ == "__main__":
     unittest.main()

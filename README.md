@@ -11,11 +11,13 @@ counters. The block is implemented flat in ASAP7 at 1.125 GHz with 24 macros.
 ![Placed layout of run r05, commit 4f1dd63: four macro columns, logic in the channels and the west and east zones](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL is frozen (commit fa67123) with
-the outline, and the flow runs from synthesis through scan stitching, clock
-trees and routing to GDS (run r06). The first whole `signoff` run (r07)
-ends in `SIGNOFF FAIL`: 23 checks pass, and `slack` (setup -50.4 ps, hold
--48.7 ps), `routing` and `lvs` (router violations left), `electrical` and
-`rtl` fail. Every miss is listed in `signoff/pending`.
+the outline. `make signoff` rebuilt every stage from a clean checkout of
+af753d8 to GDS and ran the whole `signoff` command (run r08): it ends in
+`SIGNOFF OPEN`, with 23 checks passed and `slack` (setup -43.8 ps, hold
+-49.4 ps), `electrical`, `routing` and `lvs` (router violations left) and
+`rtl` open, each listed in `signoff/pending`. A repair stage after routing,
+a synthesis change for the `rtl` check and the hand-off views came after
+that commit; the repair stage ran out of memory in run r10 (see Status).
 
 ## Targets and results
 
@@ -24,21 +26,22 @@ measurement, with the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS -50.4 ps, 185 endpoints, 1.98 ns in all (sign-off `slack`); -12.2 ps after placement (r05) | r07, eea0363 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS -43.8 ps, 187 endpoints, 2.13 ns in all (sign-off `slack`); -12.2 ps after placement | r08, af753d8 |
 | Sustained throughput, uniform flows | >= 1.75 per cycle | 1.878 per cycle | bench workload, 2abcfde |
 | Verdict latency without contention | <= 8 cycles | 7 cycles, checked on every verdict | bench, 2abcfde |
-| Size | about 50,000 cells | 106,847 logic cells at PATHS = 24 | r05, 4f1dd63 |
-| Utilization | 48% | 49.4% after routing, fill aside | r06, eea0363 |
+| Size | about 50,000 cells | 106,847 logic cells at PATHS = 24 | r08, af753d8 |
+| Utilization | 48% | 49.4% after routing, fill aside | r08, af753d8 |
 | Outline aspect | height 1.6 x width | core 180.954 x 289.440 um, die 183.546 x 293.760 um (1.600) | r05, 4f1dd63 |
-| SLVT share | <= 32% of cells | 11.4% after routing | r06, eea0363 |
-| Static IR drop per rail | <= 3% | 1.26% VDD, 1.28% VSS at the workload's power (sign-off `ir`; SRAM power an estimate) | r07, eea0363 |
-| Signal layers | M1 to M7, every third M7 track clear | 956 reserved M7 tracks obstructed, no routed wire on them | r06, eea0363 |
+| SLVT share | <= 32% of cells | 11.4% after routing | r08, af753d8 |
+| Static IR drop per rail | <= 3% | 1.27% at the workload's power of 276.3 mW (sign-off `ir`; SRAM power an estimate) | r08, af753d8 |
+| Signal layers | M1 to M7, every third M7 track clear | 956 reserved M7 tracks obstructed, no routed wire on them | r08, af753d8 |
 | Scan | nine chains, domains apart | 8 x 2,698 or 2,699 core_clk flops, 267 ring_clk flops; shift simulation passes on the placed design | r05, 4f1dd63 |
+| SRAM clock lead over the bank registers | 25 to 30 ps at SS | 5 of 8 banks outside (22.4 to 30.7 ps) | r08, af753d8 |
 | Mutants caught | >= 85% all, >= 70% control | 30 of 30, 19 of 20 (second draw 27 of 30, 20 of 20) | 2abcfde |
 | RTL coverage | >= 90% lines and branches | 100% lines, 99.6% branches | 2abcfde |
-| Hold at FF, 8 ps uncertainty | >= 0 | -29.4 ps at FF and -48.7 ps at SS, from `scan_in[0]` to the first flop of chain 0 (sign-off `slack`) | r07, eea0363 |
-| Routing | no violation | 61 rule markers and 6 shorts (sign-off `routing`, `lvs`); no overflow | r07, eea0363 |
-| DRC, clocks, crossings, equivalence, gate-level bench | pass | pass (DRC on 114 of 570 windows) | r07, eea0363 |
+| Hold at FF, 8 ps uncertainty | >= 0 | -29.0 ps at FF and -49.4 ps at SS, from `scan_in[0]` into chain 0 (sign-off `slack`) | r08, af753d8 |
+| Routing | no violation | 92 rule markers and 4 shorts (sign-off `routing`, `lvs`); no overflow | r08, af753d8 |
+| DRC, clocks, crossings, equivalence, gate-level bench | pass | pass (DRC reads a sample of windows, 114 of 570 in r07) | r08, af753d8 |
 
 ## Status
 
@@ -57,33 +60,49 @@ Closed:
 - Placed timing at SS within the trial target of about -45 ps (r05).
 - Clock trees, routing, fill, extraction and GDS as make stages (r06), and
   the first whole sign-off run with its figures in `runs/signoff.csv` (r07).
+- `make signoff` from a clean checkout (r08, commit af753d8): every stage
+  rebuilt to GDS, the whole `signoff` run recorded in `runs/signoff.csv`,
+  and the own checks. Its scan shift simulation did not run, as its
+  sub-make rebuilt the stages; the sub-makes now hold the stage results
+  (a9cae2d).
 - RTL freeze at fa67123 and the outline fixed at a die of 183.546 x
   293.760 um (53,919 um2).
 - Own checks outside the sign-off command: layout check (utilization,
   aspect, keep-outs, pin edges, macro orientation, routing layers, reserved
   M7 tracks and their routed wires, chains, SLVT share), scan shift
-  simulation and the four-state reset run, each seen to fail on a bad
-  input.
+  simulation, the four-state reset run and the LEF abstract check, each
+  seen to fail on a bad input.
+- Hand-off views by `make views`: GDS, LEF abstract with the reserved M7
+  tracks clear, a timing model for each corner written in a session of its
+  own, netlist, SPEF and the SDC of both modes. Run on the r08 database.
+- Reference model unit tests in CI, with the requirement case S3 as an
+  expected failure.
 
 Open:
 
-- A repair stage on the routed database for the router's violations, the
-  setup misses in the W1 stop registers (-50.4 ps), the hold misses at the
-  scan inputs (-48.7 ps at SS) and 44 slew misses, and input buffers on
-  eight ports (sign-off `slack`, `routing`, `lvs`, `electrical`).
-- Sign-off `rtl`: three registers reported to differ from the RTL and 531
-  undecided, beside 4,818 left unmatched by registers that synthesis
-  merged; not yet diagnosed (`equiv` and `gatesim` pass).
-- `make signoff` from a clean checkout has not been run end to end; r06 and
-  r07 were built stage by stage with the same scripts.
+- Repair stage after routing (extraction, port buffers, slew, setup and
+  hold repair, incremental route). On the r06 routing it reached setup
+  +5.0 ps and hold +5.0 ps before rerouting, but its detailed route takes
+  as much memory as a full one: in run r10 it passed 47 GB and was stopped
+  by the system. Until it runs, `slack`, `electrical`, `routing` and `lvs`
+  stay open.
+- Sign-off `rtl`: 4,821 registers unmatched or differing in r08. Synthesis
+  now keeps a partner for every RTL register (1f885b5), and the `rtl` check
+  passed on that netlist alone; not yet through a whole sign-off run.
 - The size is about 107,000 logic cells, not the 50,000 first planned. No
   accepted `PATHS` value (24 to 40) reaches the plan's figure, so `PATHS` is
   24 and the plan records the corrected size. The locked limits give 100,000
   as the planned size (`signoff/pending`).
-- Second-review case S3 (only the base hole of a flow is reported) is not
-  fixed; see `doc/design_review.rst` and `signoff/pending`.
-- Four of the eight banks' SRAM clock leads fall outside the planned 25 to
-  30 ps at SS (22.4, 30.0, 30.1 and 30.7 ps; run r06).
+- Second-review case S3: only the hole at a flow's base is reported, while
+  the requirements ask for every missing number after three later
+  arrivals. The fix worked out so far, a reported-up-to offset and the
+  count of marks beyond it, needs 13 bits more than the 57-bit context
+  word holds; it is not built. The
+  model test `test_every_hole_after_three_later_arrivals` fails on it and
+  is kept as an expected failure.
+- SRAM clock leads: 5 of 8 banks outside 25 to 30 ps at SS in r08. In r10
+  the narrower search aim brought seven banks to 25.2 to 29.6 ps, but bank
+  4 took a tap so early that eight delay stages left it at 95.5 ps.
 - Mutant survivors that no port sequence within the specification reaches:
   the verdict return's line valid bit stuck at 1 (only a one-cycle internal
   reset shows it, and the reset synchronizer gives at least two), the
@@ -92,8 +111,7 @@ Open:
   (power only), a window offset bit that the count arithmetic compensates
   and that shows only in the head field, the skew sample count's top bit,
   and a skew clock gate enable (power only).
-- Hand-off views (LEF abstract, timing model, netlist, SPEF, SDC) and the
-  change order ECO.
+- The change order ECO.
 
 ## Building
 
@@ -104,7 +122,7 @@ make; `make model` also needs Rumur. The ASAP7 platform is read from
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks of `signoff`, flow through global placement with its gates, early sign-off, layout check |
+| `make ci` | the test command: reference model tests, function checks of `signoff`, flow through global placement with its gates, early sign-off, layout check |
 | `make synth` | `build/purchase_rrt/1_synth.v` and its cell count |
 | `make place` | floorplan, grid, scan flip-flops, global placement, scan stitching, detailed placement |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees, routing, fill with extraction and final timing, `6_final.gds` |
@@ -112,6 +130,9 @@ make; `make model` also needs Rumur. The ASAP7 platform is read from
 | `make scan_shift`, `make scan_shift_bad` | scan shift simulation through all nine chains, and its rejection of a short chain |
 | `make four_state`, `make four_state_bad` | four-state Icarus reset run, and its rejection of a missing reset |
 | `make check_layout` | layout check on the placed design and its five bad-input cases |
+| `make repair` | extraction of the routed design and the repair stage (`5_4_repair.odb`) |
+| `make views` | hand-off views in `build/purchase_rrt/views/` |
+| `make check_abstract`, `make check_abstract_bad` | LEF abstract check (pins, obstructions, reserved M7 tracks clear), and its rejection of an abstract that covers M7 |
 | `make picture` | `build/purchase_rrt/reports/layout.png` |
 | `make model` | the two Murphi models |
 
@@ -119,7 +140,8 @@ make; `make model` also needs Rumur. The ASAP7 platform is read from
 committed files when the content of its inputs or settings changes. The
 thread count is one of the settings, so a build keeps one `THREADS` value
 from synthesis to GDS. The detailed route of this design takes about 44 GB
-of memory at 8 threads: run nothing else large beside it.
+of memory at 8 threads, whatever the thread count, and the repair stage's
+incremental route more than 47 GB: run nothing else large beside them.
 
 ## Layout of the repository
 
