@@ -58,4 +58,39 @@ The run was continued from the routed database without repair (the routed
 database taken as the repair stage's result), through fill, final timing,
 GDS, the whole sign-off run and the own checks.
 
-SIGNOFF_RESULT
+The whole sign-off run ended in ``SIGNOFF FAIL``: 21 checks passed, and
+``drc`` and ``clocks`` failed with misses that are new in this run. The
+``rtl`` check failed only because its pending row had nothing left to
+cover: every RTL register now has a partner in the netlist (502 of 70,693
+compare points rest on random cycles). The misses are given in the
+following table, with the figures written to ``runs/signoff.csv``.
+
+==============  =====================================================================
+Check           Miss in r10 (no repair stage)
+==============  =====================================================================
+``slack``       setup -61.9 ps at SS in ``func`` (198 endpoints, 2.685 ns in all),
+                worst into a W1 stop register of bank 6; hold -39.4 ps at SS,
+                -25.4 ps at TT and -21.5 ps at FF from ``scan_in[0]`` (166
+                endpoints at FF)
+``electrical``  12 pins over the 320 ps slew limit at SS (worst 355.8 ps), one
+                output at 23.5 fF against 23.04 fF
+``clocks``      one flop clock pin at 69.3 ps of slew at TT against 60 ps
+                (``u_lane_input0.entry_data[164]``)
+``drc``         two M4.S.1 markers at (135.57, 127.42) um, in the 114 of 570
+                windows that the deck read
+``routing``     11 rules, 56 markers listed (21 end-of-line keep-outs, 3
+                end-of-line spacings, 25 metal spacings, 7 shorts), one more rule
+                in the report
+``lvs``         6 shorts
+==============  =====================================================================
+
+Power was 277.1 mW, the standard cell area 18,995.5 um2 and the wire
+length 980,443 um.
+
+Every own check passed: the layout check on the final database (21 rules,
+utilization 49.7%, SLVT 11.8%) and its five bad inputs, the scan shift
+simulation through all nine chains of the final netlist (2,750 or 2,751
+flops on core_clk, 276 on ring_clk), the four-state reset run and its bad
+case, the hand-off views, and the abstract check (534 pins, 956 reserved
+M7 tracks clear) with its bad case. The sub-makes of these checks no longer
+rebuilt any stage.

@@ -11,13 +11,14 @@ counters. The block is implemented flat in ASAP7 at 1.125 GHz with 24 macros.
 ![Placed layout of run r05, commit 4f1dd63: four macro columns, logic in the channels and the west and east zones](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL is frozen (commit fa67123) with
-the outline. `make signoff` rebuilt every stage from a clean checkout of
-af753d8 to GDS and ran the whole `signoff` command (run r08): it ends in
-`SIGNOFF OPEN`, with 23 checks passed and `slack` (setup -43.8 ps, hold
--49.4 ps), `electrical`, `routing` and `lvs` (router violations left) and
-`rtl` open, each listed in `signoff/pending`. A repair stage after routing,
-a synthesis change for the `rtl` check and the hand-off views came after
-that commit; the repair stage ran out of memory in run r10 (see Status).
+the outline. `make signoff` rebuilds every stage from a clean checkout to
+GDS, runs the whole `signoff` command, the own checks and the hand-off
+views. Its latest run (r10, commit a9cae2d) ends in `SIGNOFF FAIL`: 21
+checks pass, `rtl` now passes on every register, and `slack` (setup
+-61.9 ps, hold -39.4 ps), `electrical`, `clocks`, `drc`, `routing` and
+`lvs` miss, each listed in `signoff/pending`. These misses wait for the
+repair stage after routing, whose route ran out of memory in r10. Every
+own check passed in r10.
 
 ## Targets and results
 
@@ -26,22 +27,23 @@ measurement, with the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS -43.8 ps, 187 endpoints, 2.13 ns in all (sign-off `slack`); -12.2 ps after placement | r08, af753d8 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS -61.9 ps, 198 endpoints, 2.69 ns in all, without repair after routing (sign-off `slack`); -43.8 ps in r08; -16.3 ps after placement | r10, a9cae2d |
 | Sustained throughput, uniform flows | >= 1.75 per cycle | 1.878 per cycle | bench workload, 2abcfde |
 | Verdict latency without contention | <= 8 cycles | 7 cycles, checked on every verdict | bench, 2abcfde |
-| Size | about 50,000 cells | 106,847 logic cells at PATHS = 24 | r08, af753d8 |
-| Utilization | 48% | 49.4% after routing, fill aside | r08, af753d8 |
+| Size | about 50,000 cells | 107,563 logic cells at PATHS = 24 | r10, a9cae2d |
+| Utilization | 48% | 49.7% after routing, fill aside | r10, a9cae2d |
 | Outline aspect | height 1.6 x width | core 180.954 x 289.440 um, die 183.546 x 293.760 um (1.600) | r05, 4f1dd63 |
-| SLVT share | <= 32% of cells | 11.4% after routing | r08, af753d8 |
+| SLVT share | <= 32% of cells | 11.8% after routing | r10, a9cae2d |
 | Static IR drop per rail | <= 3% | 1.27% at the workload's power of 276.3 mW (sign-off `ir`; SRAM power an estimate) | r08, af753d8 |
-| Signal layers | M1 to M7, every third M7 track clear | 956 reserved M7 tracks obstructed, no routed wire on them | r08, af753d8 |
-| Scan | nine chains, domains apart | 8 x 2,698 or 2,699 core_clk flops, 267 ring_clk flops; shift simulation passes on the placed design | r05, 4f1dd63 |
-| SRAM clock lead over the bank registers | 25 to 30 ps at SS | 5 of 8 banks outside (22.4 to 30.7 ps) | r08, af753d8 |
+| Signal layers | M1 to M7, every third M7 track clear | 956 reserved M7 tracks obstructed, no routed wire on them; the LEF abstract leaves them clear | r10, a9cae2d |
+| Scan | nine chains, domains apart | 8 x 2,750 or 2,751 core_clk flops, 276 ring_clk flops; shift simulation passes on the final netlist | r10, a9cae2d |
+| SRAM clock lead over the bank registers | 25 to 30 ps at SS | 7 of 8 banks at 25.2 to 29.6 ps, bank 4 at 95.5 ps | r10, a9cae2d |
 | Mutants caught | >= 85% all, >= 70% control | 30 of 30, 19 of 20 (second draw 27 of 30, 20 of 20) | 2abcfde |
 | RTL coverage | >= 90% lines and branches | 100% lines, 99.6% branches | 2abcfde |
-| Hold at FF, 8 ps uncertainty | >= 0 | -29.0 ps at FF and -49.4 ps at SS, from `scan_in[0]` into chain 0 (sign-off `slack`) | r08, af753d8 |
-| Routing | no violation | 92 rule markers and 4 shorts (sign-off `routing`, `lvs`); no overflow | r08, af753d8 |
-| DRC, clocks, crossings, equivalence, gate-level bench | pass | pass (DRC reads a sample of windows, 114 of 570 in r07) | r08, af753d8 |
+| Hold at FF, 8 ps uncertainty | >= 0 | -21.5 ps at FF and -39.4 ps at SS, from `scan_in[0]` (sign-off `slack`) | r10, a9cae2d |
+| Routing | no violation | 56 rule markers in 11 rules and one more rule, 6 shorts (sign-off `routing`, `lvs`); no overflow | r10, a9cae2d |
+| DRC | pass | two M4 spacing markers (DRC reads 114 of 570 windows) | r10, a9cae2d |
+| Clocks, crossings, equivalence, gate-level bench, RTL against netlist | pass | pass, apart from one clock pin at 69.3 ps of slew at TT | r10, a9cae2d |
 
 ## Status
 
@@ -62,9 +64,8 @@ Closed:
   the first whole sign-off run with its figures in `runs/signoff.csv` (r07).
 - `make signoff` from a clean checkout (r08, commit af753d8): every stage
   rebuilt to GDS, the whole `signoff` run recorded in `runs/signoff.csv`,
-  and the own checks. Its scan shift simulation did not run, as its
-  sub-make rebuilt the stages; the sub-makes now hold the stage results
-  (a9cae2d).
+  and the own checks; again in r10 (a9cae2d) with the hand-off views and
+  the abstract check, and with every own check passing.
 - RTL freeze at fa67123 and the outline fixed at a die of 183.546 x
   293.760 um (53,919 um2).
 - Own checks outside the sign-off command: layout check (utilization,
@@ -74,7 +75,10 @@ Closed:
   seen to fail on a bad input.
 - Hand-off views by `make views`: GDS, LEF abstract with the reserved M7
   tracks clear, a timing model for each corner written in a session of its
-  own, netlist, SPEF and the SDC of both modes. Run on the r08 database.
+  own, netlist, SPEF and the SDC of both modes (run r10).
+- Sign-off `rtl`: synthesis keeps a partner for every RTL register
+  (1f885b5), and the check passed in r10 (502 of 70,693 compare points
+  rest on random cycles, as the check reports).
 - Reference model unit tests in CI, with the requirement case S3 as an
   expected failure.
 
@@ -84,11 +88,8 @@ Open:
   hold repair, incremental route). On the r06 routing it reached setup
   +5.0 ps and hold +5.0 ps before rerouting, but its detailed route takes
   as much memory as a full one: in run r10 it passed 47 GB and was stopped
-  by the system. Until it runs, `slack`, `electrical`, `routing` and `lvs`
-  stay open.
-- Sign-off `rtl`: 4,821 registers unmatched or differing in r08. Synthesis
-  now keeps a partner for every RTL register (1f885b5), and the `rtl` check
-  passed on that netlist alone; not yet through a whole sign-off run.
+  by the system. Until it runs, `slack`, `electrical`, `clocks`, `drc`,
+  `routing` and `lvs` stay open.
 - The size is about 107,000 logic cells, not the 50,000 first planned. No
   accepted `PATHS` value (24 to 40) reaches the plan's figure, so `PATHS` is
   24 and the plan records the corrected size. The locked limits give 100,000
@@ -100,9 +101,9 @@ Open:
   word holds; it is not built. The
   model test `test_every_hole_after_three_later_arrivals` fails on it and
   is kept as an expected failure.
-- SRAM clock leads: 5 of 8 banks outside 25 to 30 ps at SS in r08. In r10
-  the narrower search aim brought seven banks to 25.2 to 29.6 ps, but bank
-  4 took a tap so early that eight delay stages left it at 95.5 ps.
+- SRAM clock leads: in r10 the narrower search aim brought seven banks to
+  25.2 to 29.6 ps, but bank 4 took a tap so early that eight delay stages
+  left it at 95.5 ps (5 of 8 outside in r08).
 - Mutant survivors that no port sequence within the specification reaches:
   the verdict return's line valid bit stuck at 1 (only a one-cycle internal
   reset shows it, and the reset synchronizer gives at least two), the
