@@ -198,8 +198,8 @@ final: $(BUILD_DIR)/6_final.odb $(REPORT_DIR)/final_shift.rpt
 gds:   $(BUILD_DIR)/6_final.gds
 
 BACKEND_SETTINGS := $(STAGE_SETTINGS) MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
-                    SRAM_CLOCK_LEAD_PS SRAM_CLOCK_LEAD_AIM_PS SRAM_CLOCK_DELAY SRAM_CLOCK_TRUNKS SRAM_CLOCK_DRIVER \
-                    SRAM_CLOCK_LEAF CTS_REPAIR_TNS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS \
+                    SRAM_CLOCK_LEAD_PS SRAM_CLOCK_LEAD_AIM_PS SRAM_CLOCK_DELAY SRAM_CLOCK_TRUNKS SRAM_CLOCK_DRIVER SRAM_CLOCK_DRIVER_TRIMS \
+                    SRAM_CLOCK_LEAF SRAM_CLOCK_LEAF_SIZES CTS_REPAIR_TNS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS \
                     FILL_CELLS RCX_RULES
 GDS_SETTINGS     := DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_ALLOW_EMPTY
 
@@ -247,10 +247,20 @@ $(BUILD_DIR)/5_3_route.spef: $(STAMP_DIR)/route_extract.sha256 | $(LOG_DIR)
 $(STAMP_DIR)/repair.sha256: $(BUILD_DIR)/5_3_route.spef flow/repair.tcl flow/free_test_inputs.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(REPAIR_SETTINGS))
 
-$(BUILD_DIR)/5_4_repair.odb: $(STAMP_DIR)/repair.sha256 | $(LOG_DIR)
+$(BUILD_DIR)/5_4_repair_global.odb: $(STAMP_DIR)/repair.sha256 | $(LOG_DIR)
 	REPAIR_STEP=repair IN_DB='$(BUILD_DIR)/5_route.odb' IN_SPEF='$(BUILD_DIR)/5_3_route.spef' \
 	IN_DRC='$(REPORT_DIR)/route_drc.rpt' OUT_DB='$@.part' \
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/5_4_repair.log
+	mv -f $@.part $@
+
+# The router of the repaired nets runs alone, as it takes most of the
+# machine's memory
+$(STAMP_DIR)/repair_route.sha256: $(BUILD_DIR)/5_4_repair_global.odb flow/repair.tcl FORCE
+	$(call write_stamp,$(REPAIR_SETTINGS))
+
+$(BUILD_DIR)/5_4_repair.odb: $(STAMP_DIR)/repair_route.sha256 | $(LOG_DIR)
+	REPAIR_STEP=route IN_DB='$(BUILD_DIR)/5_4_repair_global.odb' OUT_DB='$@.part' \
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/5_4_repair_route.log
 	mv -f $@.part $@
 
 # Fill, the final database with its DEF and SPEF, and func timing and IR
@@ -438,7 +448,7 @@ SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
 # Without these, a sub-make in run r08 rebuilt the stages from synthesis on.
 STAGE_RESULTS  := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_floorplan.odb 3_place_global.odb \
                   3_scan_chains.odb 4_place_detail.odb 5_1_cts.odb 5_2_route_global.odb \
-                  5_route.odb 5_3_route.spef 5_4_repair.odb 6_final.odb 6_final.gds
+                  5_route.odb 5_3_route.spef 5_4_repair_global.odb 5_4_repair.odb 6_final.odb 6_final.gds
 CHECK_MAKE     := $(MAKE) $(foreach result,$(STAGE_RESULTS),-o $(BUILD_DIR)/$(result))
 
 signoff: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final_shift.rpt

@@ -431,7 +431,10 @@ M9 to the rails and to the macros' M4 supply pins lie between the reserved
 M7 tracks. The macro columns cut the rails into five zones, and M8 runs
 parallel to the rails, so every zone gets at least one VDD and one VSS M9
 strap of its own. Further straps per zone follow from the IR budget of 3% per
-rail, with 3 mW per macro at full load.
+rail, with 3 mW per macro at full load. The M1 and M2 rails are joined by V1
+cuts on a 1 um pitch along their length. The default array of a cut every
+40 nm gave 4.8 million cuts, which the detailed router holds for each of
+its workers.
 
 8.6 Clock tree
 --------------
@@ -450,8 +453,13 @@ the trees are built and hung on a branch per bank afterwards. The branch
 taps the latest ungated ``core_clk`` tree net near the bank, then runs
 through a chain of delay buffers at the tap, a trunk buffer sized from a
 list, the bank's driver, and one leaf buffer per macro beside its pin edge.
-The number of delay buffers and the trunk size are searched until the pins
-arrive 25 to 30 ps before the mean of the bank's registers at SS, and the
+The tap is taken within 60 ps of the latest arrival that the branch allows,
+so that the chain can make up the rest. The number of delay buffers and the
+trunk size are searched until the pins arrive 26.5 to 28.5 ps before the
+mean of the bank's registers at SS, inside the 25 to 30 ps window. One
+chain step can move the lead by 10 ps, so a bank still outside that aim
+then tries other driver sizes, and last one leaf size at a time, which moves
+the mean of the bank's three leaves by a third of that leaf's change. The
 branch cells are then fixed in place. Clock wires are estimated as M5
 (19 ohm/um) and routed on M4 to M7. Setup is repaired at SS and hold at FF
 after the trees are built, with ``scan_en`` and ``test_mode`` left free so
@@ -462,7 +470,8 @@ Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing takes
 throughout, M3 was half used while M4 to M7 stayed under a fifth, so the
 longer routes move to M4 and M5 and pin access keeps the lower layers.
 Every third M7 track carries the floorplan's obstruction. Detailed routing
-takes 44 GB at 8 threads and is ended after four passes.
+is ended after four passes. With the rail vias of the default array it took
+44 GB at 8 threads.
 
 In run r06 the ``core_clk`` tree has an insertion delay of 402 ps at SS
 (367 to 446 ps) and 246 ps at FF, with 79 ps of skew at SS; the
@@ -490,9 +499,10 @@ SPEF at both corners and works in this order:
 Cells that repair left alone are locked while the new and resized cells are
 legalized, so no routed cell moves. The wires of every net whose pins
 changed, or that touches a new, resized or moved cell, or that the detailed
-route reported in a violation, are removed, and incremental global and
-detailed routing route those nets again with up to 20 passes over the
-violations. The final stage then fills and extracts the repaired layout
+route reported in a violation, are removed, and incremental global routing
+routes those nets again. The detailed route of those nets, with up to 20
+passes over the violations, runs in a session of its own, as beside the
+timing data and parasitics it went past the machine's 47 GB. The final stage then fills and extracts the repaired layout
 again.
 
 8.8 Hand-off views

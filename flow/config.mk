@@ -147,7 +147,15 @@ SRAM_CLOCK_DELAY        := BUFx2_ASAP7_75t_L
 SRAM_CLOCK_TRUNKS       := BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
                            BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 SRAM_CLOCK_DRIVER       := BUFx8_ASAP7_75t_L
+
+# Driver sizes tried where the chain's step overshoots the aim
+SRAM_CLOCK_DRIVER_TRIMS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                           BUFx12f_ASAP7_75t_L
 SRAM_CLOCK_LEAF         := BUFx16f_ASAP7_75t_L
+
+# Leaf sizes, strongest first, for the last trim of a bank's lead
+SRAM_CLOCK_LEAF_SIZES   := BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                           BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # Setup repair after the tree, as at placement; hold repair at FF with the
 # margin that flat timing at the top takes from a block's hold.

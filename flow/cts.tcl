@@ -5,8 +5,9 @@
 # openroad -exit -no_init -threads 4 flow/cts.tcl
 # Environment: IN_DB, OUT_DB, SDC_FUNC, LIB_SLOW, LIB_FAST, PLATFORM_DIR,
 # REPORT_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, MIN_CLOCK_ROUTING_LAYER,
-# CTS_BUFFERS, CTS_ROOT_BUFFER, SRAM_CLOCK_DRIVER, SRAM_CLOCK_DELAY,
-# SRAM_CLOCK_TRUNKS, SRAM_CLOCK_LEAF, SRAM_CLOCK_LEAD_PS, CTS_REPAIR_TNS, HOLD_MARGIN_PS,
+# CTS_BUFFERS, CTS_ROOT_BUFFER, SRAM_CLOCK_DRIVER, SRAM_CLOCK_DRIVER_TRIMS,
+# SRAM_CLOCK_DELAY, SRAM_CLOCK_TRUNKS, SRAM_CLOCK_LEAF, SRAM_CLOCK_LEAF_SIZES,
+# SRAM_CLOCK_LEAD_PS, SRAM_CLOCK_LEAD_AIM_PS, CTS_REPAIR_TNS, HOLD_MARGIN_PS,
 # SCAN_ENABLE
 
 set start_time [clock milliseconds]
@@ -297,26 +298,36 @@ foreach tree_net $tree_nets {
 
 # The latest tap that leaves the pins more than the lead early, given the
 # branch delay at the first setting, looked for near the branch first and
-# then further out. The rest of the lead is then made up by delay.
+# then further out. Only a tap within reach of the delay chain counts at
+# first: in run r10 the nearest early tap of bank 4 was about 70 ps earlier
+# than the longest chain could make up. The rest of the lead is then made up
+# by delay.
+set tap_reach_ps 60.0
+
 proc choose_tap {bank branch_delay} {
   set latest [expr {[bank_arrival_ps $bank ss] - $::lead_high - 5 - $branch_delay}]
   lassign [centre [[dict get $::bank_state $bank driver] getBBox]] driver_x driver_y
-  foreach radius {60 120 240 480} {
-    set best {}
-    set best_arrival {}
-    foreach tap $::taps {
-      lassign $tap - pin x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $radius * $::dbu} {
-        continue
+  foreach reach [list $::tap_reach_ps inf] {
+    foreach radius {60 120 240 480} {
+      set best {}
+      set best_arrival {}
+      foreach tap $::taps {
+        lassign $tap - pin x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $radius * $::dbu} {
+          continue
+        }
+        set arrival [arrival_ps $pin ss]
+        if {$arrival > $latest || $latest - $arrival > $reach} {
+          continue
+        }
+        if {$best eq {} || $arrival > $best_arrival} {
+          set best $tap
+          set best_arrival $arrival
+        }
       }
-      set arrival [arrival_ps $pin ss]
-      if {$arrival <= $latest && ($best eq {} || $arrival > $best_arrival)} {
-        set best $tap
-        set best_arrival $arrival
+      if {$best ne {}} {
+        return $best
       }
-    }
-    if {$best ne {}} {
-      return $best
     }
   }
   error "no ungated tree net arrives early enough for the SRAM clock branch of bank $bank"
@@ -397,7 +408,17 @@ for {set round 1} {$round <= 10} {incr round} {
     if {[dict get $state best] eq {} || $miss < [lindex [dict get $state best] 1]} {
       dict set bank_state $bank best [list $setting $miss]
     }
-    if {$lead > $aim_high} {
+    if {$lead > $aim_high && $setting == $last_setting && ![dict exists $state retapped]} {
+      # Early even with the longest chain: a later tap, and the search anew
+      dict set bank_state $bank retapped 1
+      dict set bank_state $bank tap [choose_tap $bank [dict get $state branch_delay]]
+      dict set bank_state $bank early -1
+      dict set bank_state $bank late [expr {$last_setting + 1}]
+      dict set bank_state $bank best {}
+      apply_setting $bank 0
+      incr open
+      continue
+    } elseif {$lead > $aim_high} {
       dict set bank_state $bank early [expr {max($setting, [dict get $state early])}]
     } elseif {$lead < $lead_low && $setting == 0} {
       # Late even without added delay: an earlier tap, and the search anew
@@ -468,6 +489,179 @@ if {$changed > 0} {
   estimate_parasitics -placement
   worst_slack -max
 }
+
+# Fine trim
+#
+# One chain step moved a lead by up to 12 ps in run r11, against an aim 2 ps
+# wide. A bank still outside the aim tries the other driver sizes, at its own
+# setting and then at the next setting towards the aim, and keeps the one
+# nearest the aim. The trials are not legalized, as only the driver's size
+# and the chain at the tap change.
+proc measure_leads {} {
+  dict for {bank state} $::bank_state {
+    dict set ::bank_state $bank lead [expr {[bank_arrival_ps $bank ss] - [sram_arrival_ps $bank ss]}]
+  }
+}
+
+proc set_driver {bank master} {
+  set driver [dict get $::bank_state $bank driver]
+  if {[[$driver getMaster] getName] ne [$master getName]} {
+    $driver swapMaster $master
+  }
+}
+
+measure_leads
+set trim_masters {}
+foreach name $::env(SRAM_CLOCK_DRIVER_TRIMS) {
+  lappend trim_masters [$db findMaster $name]
+}
+set trials [dict create]
+dict for {bank state} $bank_state {
+  set lead    [dict get $state lead]
+  set setting [dict get $state setting]
+  if {$lead >= $aim_low && $lead <= $aim_high} {
+    continue
+  }
+  set next [expr {$lead < $aim_low ? $setting - 1 : $setting + 1}]
+  set candidates {}
+  foreach master $trim_masters {
+    lappend candidates [list $setting $master]
+  }
+  if {$next >= 0 && $next <= $last_setting} {
+    foreach master [concat [list $driver_master] $trim_masters] {
+      lappend candidates [list $next $master]
+    }
+  }
+  dict set trials $bank [dict create candidates $candidates \
+    best [list $setting $driver_master [expr {abs($lead - $lead_target)}]]]
+}
+
+while {[dict size $trials] > 0} {
+  set tried {}
+  dict for {bank trial} $trials {
+    set candidates [dict get $trial candidates]
+    if {[llength $candidates] == 0} {
+      continue
+    }
+    lassign [lindex $candidates 0] setting master
+    dict set trials $bank candidates [lrange $candidates 1 end]
+    dict set trials $bank current [list $setting $master]
+    if {$setting != [dict get $bank_state $bank setting]} {
+      apply_setting $bank $setting
+    }
+    set_driver $bank $master
+    lappend tried $bank
+  }
+  if {[llength $tried] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  worst_slack -max
+  measure_leads
+  foreach bank $tried {
+    lassign [dict get $trials $bank current] setting master
+    set lead [dict get $bank_state $bank lead]
+    puts [format "SRAM clock branch %s: setting %d, driver %s, lead %.1f ps at SS" \
+      $bank $setting [$master getName] $lead]
+    set miss [expr {abs($lead - $lead_target)}]
+    if {$miss < [lindex [dict get $trials $bank best] 2]} {
+      dict set trials $bank best [list $setting $master $miss]
+    }
+    if {$lead >= $aim_low && $lead <= $aim_high} {
+      dict set trials $bank candidates {}
+    }
+  }
+}
+
+if {[dict size $trials] > 0} {
+  dict for {bank trial} $trials {
+    lassign [dict get $trial best] setting master
+    if {$setting != [dict get $bank_state $bank setting]} {
+      apply_setting $bank $setting
+    }
+    set_driver $bank $master
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  worst_slack -max
+  measure_leads
+}
+
+# Leaf nudge
+#
+# Each driver size still moved a lead by 5 to 15 ps in run r11, and bank 4
+# ended 0.2 ps above the limit. A lead is the mean over the bank's three
+# leaves, so one leaf a size up or down moves it by about a third of that
+# leaf's change. A move that takes the lead further from the aim is undone.
+set leaf_ladder {}
+foreach name $::env(SRAM_CLOCK_LEAF_SIZES) {
+  lappend leaf_ladder [$db findMaster $name]
+}
+set leaf_names {}
+foreach master $leaf_ladder {
+  lappend leaf_names [$master getName]
+}
+
+set nudges [dict create]
+dict for {bank state} $bank_state {
+  set lead [dict get $state lead]
+  if {$lead < $aim_low || $lead > $aim_high} {
+    dict set nudges $bank [dict create rejected {} turn 0]
+  }
+}
+
+for {set round 1} {$round <= 6 && [dict size $nudges] > 0} {incr round} {
+  set moved {}
+  dict for {bank nudge} $nudges {
+    set lead   [dict get $bank_state $bank lead]
+    set leaves [dict get $bank_state $bank leaves]
+    set step   [expr {$lead > $lead_target ? 1 : -1}]
+    for {set tries 0} {$tries < [llength $leaves]} {incr tries} {
+      set index [expr {([dict get $nudge turn] + $tries) % [llength $leaves]}]
+      set leaf  [lindex $leaves $index]
+      set rung  [expr {[lsearch $leaf_names [[$leaf getMaster] getName]] + $step}]
+      if {$rung >= 0 && $rung < [llength $leaf_ladder]
+          && [list $index $step] ni [dict get $nudge rejected]} {
+        break
+      }
+      set leaf {}
+    }
+    if {$leaf eq {}} {
+      dict unset nudges $bank
+      continue
+    }
+    dict set nudges $bank turn [expr {$index + 1}]
+    dict set nudges $bank move [list $index $step [$leaf getMaster] $lead]
+    $leaf swapMaster [lindex $leaf_ladder $rung]
+    lappend moved $bank
+  }
+  if {[llength $moved] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  worst_slack -max
+  measure_leads
+  foreach bank $moved {
+    lassign [dict get $nudges $bank move] index step master lead_before
+    set lead [dict get $bank_state $bank lead]
+    puts [format "SRAM clock branch %s: leaf %d to %s, lead %.1f ps at SS" $bank $index \
+      [[[lindex [dict get $bank_state $bank leaves] $index] getMaster] getName] $lead]
+    if {abs($lead - $lead_target) >= abs($lead_before - $lead_target)} {
+      [lindex [dict get $bank_state $bank leaves] $index] swapMaster $master
+      dict set bank_state $bank lead $lead_before
+      dict with nudges $bank {
+        lappend rejected [list $index $step]
+      }
+    } elseif {$lead >= $aim_low && $lead <= $aim_high} {
+      dict unset nudges $bank
+    }
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+worst_slack -max
+measure_leads
 
 # The branch cells stay where they stand from here on. Left free, they moved
 # in the legalization after repair, and the leads by up to 4 ps with them.
@@ -545,8 +739,8 @@ dict for {clock pins} $latencies {
 puts $report ""
 
 # SRAM clock pins against the bank registers
-puts $report [format "%-5s %-10s %-10s %-9s %-10s %-10s %-9s %-7s %-20s %s" \
-  bank reg_ss_ps sram_ss_ps lead_ss reg_ff_ps sram_ff_ps lead_ff stages trunk tap]
+puts $report [format "%-5s %-10s %-10s %-9s %-10s %-10s %-9s %-7s %-20s %-20s %s" \
+  bank reg_ss_ps sram_ss_ps lead_ss reg_ff_ps sram_ff_ps lead_ff stages trunk driver tap]
 set leads_outside 0
 dict for {bank state} $bank_state {
   set values {}
@@ -561,9 +755,9 @@ dict for {bank state} $bank_state {
   }
   set tap_net [lindex [dict get $state tap] 0]
   set stages [dict get $state stages]
-  puts $report [format "%-5s %-10.1f %-10.1f %-9.1f %-10.1f %-10.1f %-9.1f %-7d %-20s %s" \
+  puts $report [format "%-5s %-10.1f %-10.1f %-9.1f %-10.1f %-10.1f %-9.1f %-7d %-20s %-20s %s" \
     $bank {*}$values [llength $stages] [[[lindex $stages end] getMaster] getName] \
-    [plain [$tap_net getName]]]
+    [[[dict get $state driver] getMaster] getName] [plain [$tap_net getName]]]
 }
 puts $report [format "%-24s %d of 8" sram_leads_outside $leads_outside]
 puts $report ""

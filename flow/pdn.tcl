@@ -204,8 +204,12 @@ foreach strap $m9_straps {
 }
 
 # The cut pitches keep V6 cuts 45 nm apart, where pdngen's default arrays
-# leave 34 nm, and V8 cuts on a pitch that streams out clean.
-add_pdn_connect -grid core -layers {M1 M2}
+# leave 34 nm, and V8 cuts on a pitch that streams out clean. The M1 and M2
+# rails overlap along their whole length, and the default array put a V1 cut
+# every 40 nm, 4.8 million in all. The detailed router holds those shapes for
+# every worker of a batch, and at a 1 um pitch its memory at a fifth of the
+# first pass fell from 26.8 to 17.2 GB.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {1.0 1.0}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -3,7 +3,7 @@
 # =============================================================================
 #
 # openroad -exit -no_init -threads 4 flow/repair.tcl
-# Environment: REPAIR_STEP (extract or repair), IN_DB, IN_SPEF, OUT_DB,
+# Environment: REPAIR_STEP (extract, repair or route), IN_DB, IN_SPEF, OUT_DB,
 # OUT_SPEF, IN_DRC, SDC_FUNC, LIB_SLOW, LIB_FAST, PLATFORM_DIR, REPORT_DIR,
 # RCX_RULES, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, MIN_CLOCK_ROUTING_LAYER,
 # ROUTE_LAYER_ADJUSTMENTS, PORT_BUFFER, REPAIR_SLEW_MARGIN,
@@ -41,6 +41,31 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 rcx
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OUT_SPEF)
+  exit 0
+}
+
+# =============================================================================
+# Incremental detailed route
+# =============================================================================
+#
+# The router runs in a session of its own on the repaired database, whose
+# guides cover the nets that the repair step opened. In the same session as
+# the timing data and both corners' parasitics, it went past the machine's
+# 47 GB in run r10.
+
+if {$step eq "route"} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set drc_file $::env(REPORT_DIR)/repair_drc.rpt
+  set step_start [clock milliseconds]
+  detailed_route -output_drc $drc_file -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS) -verbose 1
+  set detail_seconds [elapsed $step_start]
+  write_db $::env(OUT_DB)
+
+  set report [open $::env(REPORT_DIR)/repair_route.rpt w]
+  puts $report [format "%-24s %d" drc_violations [drt::detailed_route_num_drvs]]
+    puts $report [format "%-24s %s GB" peak_memory [peak_memory_gb]]
+  close $report
   exit 0
 }
 
@@ -281,12 +306,6 @@ set step_start [clock milliseconds]
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/repair_congestion.rpt
 set global_seconds [elapsed $step_start]
 
-set drc_file $::env(REPORT_DIR)/repair_drc.rpt
-set step_start [clock milliseconds]
-detailed_route -output_drc $drc_file -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS) -verbose 1
-set detail_seconds [elapsed $step_start]
-set violations [drt::detailed_route_num_drvs]
-
 write_db $::env(OUT_DB)
 
 # =============================================================================
@@ -307,12 +326,10 @@ puts $report [format "%-24s %s" buffered_ports [expr {[llength $buffered_ports] 
 puts $report [format "%-24s %d" cells_changed [llength $changed_insts]]
 puts $report [format "%-24s %d" nets_rerouted [dict size $reroute_nets]]
 puts $report [format "%-24s %d" nets_from_violations $violation_nets]
-puts $report [format "%-24s %d" drc_violations $violations]
 puts $report [format "%-24s %s s" repair_design $design_seconds]
 puts $report [format "%-24s %s s" repair_setup $setup_seconds]
 puts $report [format "%-24s %s s" repair_hold $hold_seconds]
 puts $report [format "%-24s %s s" global_route $global_seconds]
-puts $report [format "%-24s %s s at %d threads" detailed_route $detail_seconds [ord::thread_count]]
 puts $report [format "%-24s %s s" repair_stage [elapsed $start_time]]
 puts $report [format "%-24s %s GB" peak_memory [peak_memory_gb]]
 close $report
