@@ -54,7 +54,7 @@ R10    serious   A frame right after a ring reset was misread, data taken as a  
                  header.                                                          station discards beats up to the next idle beat.
 R11    minor     Injection flipped a check bit only; no double error or data-bit  A 64-bit flip mask of one or two bits for the next context       ``test=injection``      
                  correction was reachable from the ports.                         write of a chosen bank.
-R12    serious   SRAM clock pins on the register tree broke hold at FF on 1,920   SRAM clock pins are tree sinks with one driver per bank,         open: clock tree run record
+R12    serious   SRAM clock pins on the register tree broke hold at FF on 1,920   SRAM clock pins are tree sinks with one driver per bank,         clock tree record of run r12
                  inputs and cost 67 ps of read setup.                             arriving 25 to 30 ps before the bank's registers.
 R13    serious   One M9 pitch left rail zones without a VSS or VDD strap.         At least one VDD and one VSS M9 strap in every rail zone.        CI power grid check, IR run (open)
 R14    minor     Outline, zones and cell budget did not add up.                   Outline 136 x 218 um from scan-flop area and repair allowance;   first synthesis record in runs/

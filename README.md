@@ -8,7 +8,7 @@ beyond window) seven cycles after acceptance. Missing packets leave as hole
 reports, path delays as skew messages, and a 16-bit register ring holds the
 counters. The block is implemented flat in ASAP7 at 1.125 GHz with 24 macros.
 
-![Placed layout of run r05, commit 4f1dd63: four macro columns, logic in the channels and the west and east zones](runs/layout_placed.png)
+![Placed layout of run r12, commit 9252ba2: four macro columns, logic in the channels and the west and east zones, M9 straps in red](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL is frozen (commit fa67123) with
 the outline. `make signoff` rebuilds every stage from a clean checkout to
@@ -18,7 +18,9 @@ checks pass, `rtl` now passes on every register, and `slack` (setup
 -61.9 ps, hold -39.4 ps), `electrical`, `clocks`, `drc`, `routing` and
 `lvs` miss, each listed in `signoff/pending`. These misses wait for the
 repair stage after routing, whose route ran out of memory in r10. Every
-own check passed in r10.
+own check passed in r10. Run r12 (commit 9252ba2) brought every bank's
+SRAM clock lead within 25 to 30 ps and the detailed route's memory from
+43.7 GB down to about 31 GB; its whole sign-off run has not been made yet.
 
 ## Targets and results
 
@@ -37,7 +39,7 @@ measurement, with the run that made it (records in `runs/`).
 | Static IR drop per rail | <= 3% | 1.27% at the workload's power of 276.3 mW (sign-off `ir`; SRAM power an estimate) | r08, af753d8 |
 | Signal layers | M1 to M7, every third M7 track clear | 956 reserved M7 tracks obstructed, no routed wire on them; the LEF abstract leaves them clear | r10, a9cae2d |
 | Scan | nine chains, domains apart | 8 x 2,750 or 2,751 core_clk flops, 276 ring_clk flops; shift simulation passes on the final netlist | r10, a9cae2d |
-| SRAM clock lead over the bank registers | 25 to 30 ps at SS | 7 of 8 banks at 25.2 to 29.6 ps, bank 4 at 95.5 ps | r10, a9cae2d |
+| SRAM clock lead over the bank registers | 25 to 30 ps at SS | 26.0 to 28.2 ps in all eight banks, after the clock tree stage's repair | r12, 9252ba2 |
 | Mutants caught | >= 85% all, >= 70% control | 30 of 30, 19 of 20 (second draw 27 of 30, 20 of 20) | 2abcfde |
 | RTL coverage | >= 90% lines and branches | 100% lines, 99.6% branches | 2abcfde |
 | Hold at FF, 8 ps uncertainty | >= 0 | -21.5 ps at FF and -39.4 ps at SS, from `scan_in[0]` (sign-off `slack`) | r10, a9cae2d |
@@ -81,15 +83,19 @@ Closed:
   rest on random cycles, as the check reports).
 - Reference model unit tests in CI, with the requirement case S3 as an
   expected failure.
+- SRAM clock pins as tree sinks with a branch and driver per bank, every
+  bank's pins 26.0 to 28.2 ps ahead of its registers at SS (r12).
 
 Open:
 
 - Repair stage after routing (extraction, port buffers, slew, setup and
   hold repair, incremental route). On the r06 routing it reached setup
-  +5.0 ps and hold +5.0 ps before rerouting, but its detailed route takes
-  as much memory as a full one: in run r10 it passed 47 GB and was stopped
-  by the system. Until it runs, `slack`, `electrical`, `clocks`, `drc`,
-  `routing` and `lvs` stay open.
+  +5.0 ps and hold +5.0 ps before rerouting, but in run r10 its detailed
+  route passed 47 GB and was stopped by the system. That route now runs in
+  a session of its own, and with the M1 to M2 rail cuts on a 1 um pitch the
+  full route of r12 peaked at about 31 GB (r11, r12). Until a whole
+  sign-off run includes the repair stage, `slack`, `electrical`, `clocks`,
+  `drc`, `routing` and `lvs` stay open.
 - The size is about 107,000 logic cells, not the 50,000 first planned. No
   accepted `PATHS` value (24 to 40) reaches the plan's figure, so `PATHS` is
   24 and the plan records the corrected size. The locked limits give 100,000
@@ -101,9 +107,6 @@ Open:
   word holds; it is not built. The
   model test `test_every_hole_after_three_later_arrivals` fails on it and
   is kept as an expected failure.
-- SRAM clock leads: in r10 the narrower search aim brought seven banks to
-  25.2 to 29.6 ps, but bank 4 took a tap so early that eight delay stages
-  left it at 95.5 ps (5 of 8 outside in r08).
 - Mutant survivors that no port sequence within the specification reaches:
   the verdict return's line valid bit stuck at 1 (only a one-cycle internal
   reset shows it, and the reset synchronizer gives at least two), the
@@ -131,7 +134,7 @@ make; `make model` also needs Rumur. The ASAP7 platform is read from
 | `make scan_shift`, `make scan_shift_bad` | scan shift simulation through all nine chains, and its rejection of a short chain |
 | `make four_state`, `make four_state_bad` | four-state Icarus reset run, and its rejection of a missing reset |
 | `make check_layout` | layout check on the placed design and its five bad-input cases |
-| `make repair` | extraction of the routed design and the repair stage (`5_4_repair.odb`) |
+| `make repair` | extraction of the routed design, the repair stage and its detailed route in a session of its own (`5_4_repair.odb`) |
 | `make views` | hand-off views in `build/purchase_rrt/views/` |
 | `make check_abstract`, `make check_abstract_bad` | LEF abstract check (pins, obstructions, reserved M7 tracks clear), and its rejection of an abstract that covers M7 |
 | `make picture` | `build/purchase_rrt/reports/layout.png` |
@@ -140,9 +143,9 @@ make; `make model` also needs Rumur. The ASAP7 platform is read from
 `build/` may be a link to a cache folder; every stage is rebuilt from the
 committed files when the content of its inputs or settings changes. The
 thread count is one of the settings, so a build keeps one `THREADS` value
-from synthesis to GDS. The detailed route of this design takes about 44 GB
-of memory at 8 threads, whatever the thread count, and the repair stage's
-incremental route more than 47 GB: run nothing else large beside them.
+from synthesis to GDS. The detailed route of this design takes about 31 GB
+of memory at 8 threads (run r12), and the repair stage routes in a session
+of its own for that reason: run nothing else large beside either.
 
 ## Layout of the repository
 
