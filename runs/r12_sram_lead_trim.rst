@@ -23,6 +23,8 @@ Stage                  Time            Setup WNS (SS)  Hold WNS        Other
 Placement              15 min          -16.3 ps        \-              utilization 48.1%
 Clock trees            36.1 min        -11.0 ps        +5.0 ps         3,799 hold buffers
 Global route           0.8 min         -37.2 ps        -6.6 ps         no overflow, TNS -11.2 ns
+Detailed route         131.8 min       \-              \-              76 violations, 30.7 GB
+Repair                 10.1 min        +5.1 ps         +5.0 ps         804 cells changed, 1,992 nets opened
 =====================  ==============  ==============  ==============  =====================
 
 Placement came out as in r11 (-16.3 ps, -490.4 ps TNS), so the thinner rail
@@ -60,6 +62,37 @@ try the other direction. The insertion delay of core_clk is 407.7 ps at SS
 Detailed route
 ==============
 
-The router's first pass peaked at 29.6 GB, against 43.7 GB over the four
-passes of r10. Its first two passes took 34 and 46 minutes and left 35,238
-and 4,325 violations.
+The detailed route took 131.8 minutes over its four passes and left 76
+violations. Its memory peaked at 30.7 GB as read by the stage (31.4 GB by
+the router's own count), against 43.7 GB in r10. The passes are given in
+the following table.
+
+====  ==========  ==========  ===========
+Pass  Time        Peak        Violations
+====  ==========  ==========  ===========
+0     34.0 min    29.6 GB     35,238
+1     46.5 min    31.4 GB     5,184
+2     33.0 min    31.4 GB     3,310
+3     17.2 min    31.4 GB     76
+====  ==========  ==========  ===========
+
+The route took twice the 63.7 minutes of r10. The clock tree stage of r11,
+which has no trim and is otherwise the same as r10's, also took twice as
+long (26.0 against 12.6 minutes), so the machine of these runs is the
+likely cause rather than the thinner rail cuts. That was not measured on
+one machine.
+
+Repair stage
+============
+
+The routing was extracted in a session of its own. On that SPEF the repair
+step started from setup -42.3 ps (TNS -2.42 ns) and hold -21.9 ps at its
+two corners, with 14 slew and one capacitance miss, and ended at setup
++5.1 ps and hold +5.0 ps with no slew or capacitance miss, as estimated
+with the extracted parasitics and estimates for the changed nets. It
+buffered seven input ports (``core_rst_n``, ``desc0_valid``,
+``desc1_valid``, ``hole_ready``, ``ring_in_valid``, ``ring_rst_n`` and
+``skew_ready``), inserted 465 hold buffers, changed 804 cells and opened
+1,992 nets for routing, 56 of them from the route's violations. The step
+took 10.1 minutes and 5.1 GB, and wrote its database with the new guides
+for the route of those nets, which runs in a session of its own.
