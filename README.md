@@ -20,7 +20,8 @@ checks pass, `rtl` now passes on every register, and `slack` (setup
 repair stage after routing, whose route ran out of memory in r10. Every
 own check passed in r10. Run r12 (commit 9252ba2) brought every bank's
 SRAM clock lead within 25 to 30 ps and the detailed route's memory from
-43.7 GB down to about 31 GB; its whole sign-off run has not been made yet.
+43.7 GB down to 30.7 GB, and its repair step ran; it was not taken to
+GDS or signed off.
 
 ## Targets and results
 
@@ -93,9 +94,11 @@ Open:
   +5.0 ps and hold +5.0 ps before rerouting, but in run r10 its detailed
   route passed 47 GB and was stopped by the system. That route now runs in
   a session of its own, and with the M1 to M2 rail cuts on a 1 um pitch the
-  full route of r12 peaked at about 31 GB (r11, r12). Until a whole
-  sign-off run includes the repair stage, `slack`, `electrical`, `clocks`,
-  `drc`, `routing` and `lvs` stay open.
+  full route of r12 peaked at about 31 GB (r11, r12). In r12 the repair
+  step reached setup +5.1 ps and hold +5.0 ps on the extracted routing;
+  its route, fill, GDS and a whole sign-off run of that commit have not
+  been completed. Until a whole sign-off run includes the repair stage,
+  `slack`, `electrical`, `clocks`, `drc`, `routing` and `lvs` stay open.
 - The size is about 107,000 logic cells, not the 50,000 first planned. No
   accepted `PATHS` value (24 to 40) reaches the plan's figure, so `PATHS` is
   24 and the plan records the corrected size. The locked limits give 100,000
