@@ -96,3 +96,14 @@ buffered seven input ports (``core_rst_n``, ``desc0_valid``,
 1,992 nets for routing, 56 of them from the route's violations. The step
 took 10.1 minutes and 5.1 GB, and wrote its database with the new guides
 for the route of those nets, which runs in a session of its own.
+
+Not completed
+=============
+
+The route of the opened nets ran its first pass over the whole die, which
+rips up and routes every worker's nets again, at about 30 GB; at 80% of
+that pass it counted 4,549 violations. The run was stopped there, so its
+violations after the last pass, fill, final timing, GDS, the whole
+sign-off run and the own checks of r12 are not known. The first pass of
+this route takes about as long as that of the full route, so a repair
+route limited to the opened nets' regions is the next change to weigh.
