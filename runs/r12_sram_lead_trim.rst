@@ -100,10 +100,12 @@ for the route of those nets, which runs in a session of its own.
 Not completed
 =============
 
-The route of the opened nets ran its first pass over the whole die, which
-rips up and routes every worker's nets again, at about 30 GB; at 80% of
-that pass it counted 4,549 violations. The run was stopped there, so its
-violations after the last pass, fill, final timing, GDS, the whole
-sign-off run and the own checks of r12 are not known. The first pass of
-this route takes about as long as that of the full route, so a repair
-route limited to the opened nets' regions is the next change to weigh.
+The route of the opened nets ran at about 31 GB. Its first pass over the
+whole die took 33 minutes and left 5,517 violations, and its second pass
+had run 23 minutes when the run was stopped. The router's first three
+passes rip up and route every worker's nets again, so this route takes
+about as long as the full one (about 2 hours here), however few nets the
+repair opened. Its violations after the last pass, fill, final timing,
+GDS, the whole sign-off run and the own checks of r12 are not known. A
+repair route that starts from the router's later passes, which only work
+where violations are, is the next change to weigh.
