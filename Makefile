@@ -557,6 +557,7 @@ eco_source:
 	     || { echo "eco_source: $$change does not apply" >&2; exit 1; }; \
 	 done
 	cd $(ECO_SOURCE) && python3 tests/generate_cases.py
+	python3 scripts/eco_design_json.py eco/design.json $(ECO_SOURCE) $(ECO_SOURCE)/design.json
 
 # Patched model unit tests, and their rejection of wrong expectations
 eco_model: eco_source

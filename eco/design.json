@@ -3,7 +3,6 @@
   "files": [
     "rtl/rrt_pkg.sv",
     "rtl/rrt_clock_gate.sv",
-    "rtl/rrt_tie.sv",
     "rtl/rrt_synchronizer.sv",
     "rtl/rrt_reset_synchronizer.sv",
     "rtl/rrt_sram_128x64.sv",
