@@ -567,3 +567,89 @@ eco_model: eco_source
 	 else \
 	   echo "eco_model: wrong expectations rejected as expected"; \
 	 fi
+
+# ============================================================================
+# Change order ECO on the frozen database
+# ============================================================================
+#
+# The patched RTL is synthesized with the frozen settings for the
+# equivalence check. The ECO itself edits the frozen final database, routes
+# the nets that it opened, and fills and writes the GDS with the frozen
+# stage scripts.
+
+.PHONY: eco eco_synth
+
+eco: $(ECO_DIR)/6_final.gds
+eco_synth: $(ECO_DIR)/1_synth.v
+
+ECO_RTL_FILES = $(ECO_SOURCE)/rtl/rrt_pkg.sv \
+                $(filter-out %/rrt_pkg.sv %/rrt_clock_gate.sv %/rrt_tie.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))) \
+                flow/rrt_clock_gate.v
+ECO_SYNTH_SETTINGS := $(filter-out RTL_FILES,$(SYNTH_SETTINGS))
+
+# The copy is written again on every call, so its stamp hashes the copy's
+# RTL by content
+$(STAMP_DIR)/eco_synth.sha256: eco_source flow/synth.tcl FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_RTL_FILES) flow/synth.tcl; \
+	   printf '%s\n' $(foreach name,$(ECO_SYNTH_SETTINGS),'$(name)=$($(name))'); } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; \
+	 else mv -f $@.next $@; echo "$(@F): inputs changed"; fi
+
+$(ECO_DIR)/1_synth.v: $(STAMP_DIR)/eco_synth.sha256 | $(LIBRARIES)
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	RTL_FILES='$(ECO_RTL_FILES)' BUILD_DIR='$(ECO_DIR)' REPORT_DIR='$(ECO_DIR)/reports' OUT_NETLIST='$@.part' \
+	yosys -q -l $(ECO_DIR)/logs/1_synth.log -c flow/synth.tcl
+	mv -f $@.part $@
+
+# Edits, placement of the new cells, their repair and global route
+$(STAMP_DIR)/eco_edit.sha256: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v \
+                              eco/eco.py flow/free_test_inputs.tcl $(CONSTRAINTS) FORCE
+	$(call write_stamp,$(REPAIR_SETTINGS))
+
+$(ECO_DIR)/6_1_edit.odb: $(STAMP_DIR)/eco_edit.sha256
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	IN_DB='$(BUILD_DIR)/6_final.odb' IN_SPEF='$(BUILD_DIR)/6_final.spef' \
+	FROZEN_NETLIST='$(BUILD_DIR)/1_synth.v' ECO_NETLIST='$(ECO_DIR)/1_synth.v' \
+	REPORT_DIR='$(ECO_DIR)/reports' OUT_DB='$@.part' \
+	openroad -python -exit -no_init -threads $(THREADS) eco/eco.py 2>&1 | tee $(ECO_DIR)/logs/6_1_edit.log
+	mv -f $@.part $@
+
+# Detailed route of the opened nets, restarted on DRT-1231 as in the frozen
+# repair stage
+$(STAMP_DIR)/eco_route.sha256: $(ECO_DIR)/6_1_edit.odb flow/repair.tcl FORCE
+	$(call write_stamp,$(REPAIR_SETTINGS))
+
+$(ECO_DIR)/6_2_route.odb: $(STAMP_DIR)/eco_route.sha256
+	cp -f $(ECO_DIR)/6_1_edit.odb $(ECO_DIR)/6_2_route_input.odb
+	rm -f $(ECO_DIR)/reports/repair_access_nets.txt
+	for attempt in 1 2 3 4 5; do \
+	  status=0; \
+	  REPAIR_STEP=route IN_DB='$(ECO_DIR)/6_2_route_input.odb' OUT_DB='$@.part' REPORT_DIR='$(ECO_DIR)/reports' \
+	  $(OPENROAD) flow/repair.tcl > $(ECO_DIR)/logs/6_2_route_$$attempt.log 2>&1 || status=$$?; \
+	  tail -3 $(ECO_DIR)/logs/6_2_route_$$attempt.log; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; exit 3
+	mv -f $@.part $@
+
+# Fill, DEF, SPEF, func timing and IR, then shift timing and GDS
+$(STAMP_DIR)/eco_final.sha256: $(ECO_DIR)/6_2_route.odb flow/finish.tcl $(CONSTRAINTS) FORCE
+	$(call write_stamp,$(BACKEND_SETTINGS))
+
+$(ECO_DIR)/6_final.odb: $(STAMP_DIR)/eco_final.sha256
+	FINAL_STEP=fill IN_DB='$(ECO_DIR)/6_2_route.odb' OUT_DB='$@.part' REPORT_DIR='$(ECO_DIR)/reports' \
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_DIR)/logs/6_final.log
+	mv -f $@.part $@
+
+$(ECO_DIR)/reports/final_shift.rpt: $(ECO_DIR)/6_final.odb flow/finish.tcl $(CONSTRAINTS)
+	FINAL_STEP=shift IN_DB='$<' OUT_REPORT='$@.part' REPORT_DIR='$(ECO_DIR)/reports' \
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_DIR)/logs/6_final_shift.log
+	mv -f $@.part $@
+
+$(STAMP_DIR)/eco_gds.sha256: $(ECO_DIR)/6_final.odb flow/gds.py FORCE
+	$(call write_stamp,$(GDS_SETTINGS))
+
+$(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco_gds.sha256 $(ECO_DIR)/reports/final_shift.rpt
+	klayout -zz -r flow/gds.py -rd in_def='$(ECO_DIR)/6_final.def' -rd out_gds='$@.part' \
+	  2>&1 | tee $(ECO_DIR)/logs/6_final_gds.log
+	mv -f $@.part $@

@@ -1,0 +1,498 @@
+# ============================================================================
+# eco.py    Change order edits on the frozen routed database
+# ============================================================================
+#
+# openroad -python -exit -no_init -threads 4 eco/eco.py
+# Environment: IN_DB, IN_SPEF, FROZEN_NETLIST, ECO_NETLIST, OUT_DB,
+# REPORT_DIR, SDC_FUNC, LIB_SLOW, LIB_FAST, PLATFORM_DIR,
+# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, MIN_CLOCK_ROUTING_LAYER,
+# ROUTE_LAYER_ADJUSTMENTS, REPAIR_SLEW_MARGIN, REPAIR_CAP_MARGIN,
+# REPAIR_SETUP_MARGIN_PS, REPAIR_TNS, HOLD_MARGIN_PS
+
+import os
+import re
+import sys
+import time
+from collections import defaultdict
+
+import odb
+from openroad import Design, Tech
+
+start_time = time.time()
+environment = os.environ
+report_dir = environment["REPORT_DIR"]
+os.makedirs(report_dir, exist_ok=True)
+
+tech = Tech()
+design = Design(tech)
+design.readDb(environment["IN_DB"])
+block = design.getBlock()
+database = block.getDataBase()
+
+
+def tcl(command):
+    design.evalTclString(command)
+
+
+def tcl_value(command):
+    return design.evalTclString(f"return [{command}]")
+
+
+def plain(name):
+    """Instance or net name without the database's escapes."""
+    return name.replace("\\", "").strip()
+
+
+def escaped(name):
+    """Name as the frozen database stores one of a flattened hierarchy."""
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def fail(message):
+    print(f"eco: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# ============================================================================
+# Timing setup
+# ============================================================================
+
+tcl(f"source {environment['PLATFORM_DIR']}/liberty_suppressions.tcl")
+tcl("define_corners ss ff")
+for library in environment["LIB_SLOW"].split():
+    tcl(f"read_liberty -corner ss {library}")
+for library in environment["LIB_FAST"].split():
+    tcl(f"read_liberty -corner ff {library}")
+tcl("set ::clock_tree_built 1")
+tcl(f"read_sdc {environment['SDC_FUNC']}")
+tcl("source flow/free_test_inputs.tcl")
+tcl(f"source {environment['PLATFORM_DIR']}/setRC.tcl")
+
+# Routed nets keep the frozen design's extracted parasitics, and the nets
+# that the change order adds or changes are estimated from placement.
+tcl(f"""proc read_extracted_parasitics {{}} {{
+  estimate_parasitics -placement
+  read_spef -corner ss {{{environment['IN_SPEF']}}}
+  read_spef -corner ff {{{environment['IN_SPEF']}}}
+}}""")
+tcl("read_extracted_parasitics")
+
+tcl(f"set_routing_layers -signal {environment['MIN_ROUTING_LAYER']}-{environment['MAX_ROUTING_LAYER']}"
+    f" -clock {environment['MIN_CLOCK_ROUTING_LAYER']}-{environment['MAX_ROUTING_LAYER']}")
+for adjustment in environment["ROUTE_LAYER_ADJUSTMENTS"].split():
+    layer, share = adjustment.split(":")
+    tcl(f"set_global_routing_layer_adjustment {layer} {share}")
+tcl("set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}")
+
+
+def figures():
+    return {
+        "setup_wns": f"{float(tcl_value('worst_slack -max')):.1f} ps",
+        "setup_tns": f"{float(tcl_value('total_negative_slack -max')):.1f} ps",
+        "hold_wns": f"{float(tcl_value('worst_slack -min')):.1f} ps",
+        "hold_tns": f"{float(tcl_value('total_negative_slack -min')):.1f} ps",
+        "slew_pins": tcl_value("sta::max_slew_violation_count"),
+        "cap_pins": tcl_value("sta::max_capacitance_violation_count"),
+    }
+
+
+figures_before = figures()
+
+placed_before = {}
+for inst in block.getInsts():
+    placed_before[inst.getName()] = (inst.getMaster().getName(), inst.getLocation(),
+                                     inst.getPlacementStatus())
+
+
+def net_pins(net):
+    pins = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()]
+    pins += [bterm.getName() for bterm in net.getBTerms()]
+    return sorted(pins)
+
+
+pins_before = {net.getName(): net_pins(net) for net in block.getNets() if not net.isSpecial()}
+
+# The global router follows every change from here on, so that the nets
+# the edits open are routed again at the end.
+tcl("global_route -start_incremental")
+tcl("remove_fillers")
+
+# ============================================================================
+# Tie cells of the frozen design
+# ============================================================================
+#
+# The frozen RTL holds the threshold, its read-back and write enable, and
+# each bank's report path in tie cells. Placement gave every load a tie cell
+# of its own under a new name, so each load pin is traced back to its tie
+# in the frozen synthesized netlist.
+
+instance_line = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*$")
+pin_line = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
+tie_name = re.compile(
+    r"^(?:u_registers\.u_threshold_tie\.g_tie\[(?P<threshold>\d)\]"
+    r"|u_registers\.u_threshold_access_tie\.g_tie\[(?P<access>\d)\]"
+    r"|g_bank\[(?P<bank>\d)\]\.u_bank\.u_path_tie\.g_tie\[(?P<path>\d)\])\.")
+
+
+def tie_signal(name):
+    match = tie_name.match(name)
+    if not match:
+        return None
+    if match["threshold"] is not None:
+        return ("threshold", int(match["threshold"]))
+    if match["access"] is not None:
+        bit = int(match["access"])
+        return ("read", bit) if bit < 4 else ("writable", 0)
+    return ("path", int(match["bank"]), int(match["path"]))
+
+
+tie_nets = {}
+net_loads = defaultdict(list)
+current = None
+with open(environment["FROZEN_NETLIST"]) as netlist:
+    for line in netlist:
+        match = instance_line.match(line)
+        if match:
+            current = (match.group(1), plain(match.group(2)))
+            continue
+        match = pin_line.match(line)
+        if match and current:
+            pin, net = match.group(1), plain(match.group(2))
+            if current[0].startswith("TIE"):
+                signal = tie_signal(current[1])
+                if signal:
+                    tie_nets[net] = signal
+            else:
+                net_loads[net].append((current[1], pin))
+
+load_signal = {}
+for net, signal in tie_nets.items():
+    for load in net_loads[net]:
+        load_signal[load] = signal
+if len(tie_nets) != 4 + 5 + 8 * 6:
+    fail(f"{len(tie_nets)} tie nets of the change order in the frozen netlist, 57 expected")
+
+# Loads of each signal in the frozen database. Setup repair may have swapped
+# like pins of a load (the inputs of a majority gate), so a load pin that is
+# not where synthesis put it is taken from the other tie-driven pins of the
+# same cell, when that leaves no choice.
+def tie_driver(net):
+    return any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("TIE")
+               for iterm in net.getITerms())
+
+
+tie_load_iterms = []
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("TIE"):
+        continue
+    for iterm in inst.getITerms():
+        net = iterm.getNet() if iterm.isOutputSignal() else None
+        if net is not None:
+            tie_load_iterms += [load for load in net.getITerms() if not load.isOutputSignal()]
+
+signal_loads = defaultdict(list)
+found_loads = set()
+unmatched = defaultdict(list)
+for iterm in tie_load_iterms:
+    load = (plain(iterm.getInst().getName()), iterm.getMTerm().getName())
+    if load in load_signal:
+        signal_loads[load_signal[load]].append(iterm)
+        found_loads.add(load)
+    else:
+        unmatched[load[0]].append(iterm)
+
+swapped_pins = 0
+for load in sorted(set(load_signal) - found_loads):
+    inst_name = load[0]
+    signals = {load_signal[other] for other in load_signal
+               if other[0] == inst_name and other not in found_loads}
+    candidates = unmatched.get(inst_name, [])
+    if len(signals) != 1 or not candidates:
+        fail(f"load pin {inst_name}/{load[1]} of a tie cell not found, and no single pin of its cell stands in")
+    iterm = candidates.pop(0)
+    signal_loads[load_signal[load]].append(iterm)
+    found_loads.add(load)
+    swapped_pins += 1
+
+def pin_key(iterm):
+    return (iterm.getInst().getName(), iterm.getMTerm().getName())
+
+
+signal_pins = {pin_key(iterm) for iterms in signal_loads.values() for iterm in iterms}
+spare_ties = []
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("TIE"):
+        continue
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    net = outputs[0].getNet() if outputs else None
+    if net is None:
+        continue
+    loads = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]
+    matched = [iterm for iterm in loads if pin_key(iterm) in signal_pins]
+    if matched and len(matched) != len(loads):
+        fail(f"tie {inst.getName()} drives loads of the change order and others")
+    if matched:
+        spare_ties.append((inst, net))
+
+# ============================================================================
+# New cells and nets
+# ============================================================================
+
+plain_nets = {plain(net.getName()): net for net in block.getNets()}
+plain_insts = {plain(inst.getName()): inst for inst in block.getInsts()}
+added_insts = []
+
+
+def find_net(name):
+    net = plain_nets.get(name)
+    if net is None:
+        fail(f"net {name} not found in the frozen database")
+    return net
+
+
+def find_inst(name):
+    inst = plain_insts.get(name)
+    if inst is None:
+        fail(f"instance {name} not found in the frozen database")
+    return inst
+
+
+def new_net(name):
+    net = odb.dbNet_create(block, escaped(name))
+    if net is None:
+        fail(f"net {name} already exists")
+    return net
+
+
+def add_cell(master_name, name, connections):
+    master = database.findMaster(master_name)
+    if master is None:
+        fail(f"cell {master_name} not found")
+    inst = odb.dbInst_create(block, master, escaped(name))
+    if inst is None:
+        fail(f"instance {name} already exists")
+    for pin, net in connections.items():
+        iterm = inst.findITerm(pin)
+        if iterm is None:
+            fail(f"{master_name} has no pin {pin}")
+        iterm.connect(net)
+    added_insts.append(inst)
+    return inst
+
+
+def move_loads(iterms, net):
+    for iterm in iterms:
+        iterm.disconnect()
+        iterm.connect(net)
+
+
+# Registers of the change order take the names that synthesis of the
+# patched RTL gives them, so that equivalence pairs them by name.
+register_names = {}
+register_line = re.compile(r"^\s*DFF\w+\s+\\?(u_registers\.threshold\[(\d)\]\S*)\s*\(")
+with open(environment["ECO_NETLIST"]) as netlist:
+    for line in netlist:
+        match = register_line.match(line)
+        if match:
+            register_names[int(match.group(2))] = match.group(1)
+if sorted(register_names) != [0, 1, 2, 3]:
+    fail(f"threshold registers in the change order's netlist: {sorted(register_names)}")
+
+# The threshold register shares the clock leaf of the response register
+# beside it in the ring register unit.
+response_register = next((inst for name, inst in plain_insts.items()
+                          if name.startswith("u_registers.response_valid")), None)
+if response_register is None:
+    fail("no response_valid register in u_registers")
+clock_net = response_register.findITerm("CLK").getNet()
+
+write = find_net("u_registers.threshold_write")
+write_data = [find_net(f"u_registers.threshold_write_data[{bit}]") for bit in range(4)]
+reset = find_net("u_registers.threshold_reset")
+for net in [write, reset, *write_data]:
+    if not [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]:
+        fail(f"net {net.getName()} has no driver")
+
+write_n = new_net("u_registers.threshold_write_n")
+reset_n = new_net("u_registers.threshold_reset_n")
+add_cell("INVx1_ASAP7_75t_L", "eco_threshold_write_n", {"A": write, "Y": write_n})
+add_cell("INVx1_ASAP7_75t_L", "eco_threshold_reset_n", {"A": reset, "Y": reset_n})
+
+# Threshold register, reset value 3: next = reset ? 3 : write ? data : value
+reset_value = 3
+threshold = []
+for bit in range(4):
+    value_n = new_net(f"u_registers.threshold_n[{bit}]")
+    value = new_net(f"u_registers.threshold[{bit}]")
+    kept = new_net(f"u_registers.threshold_kept[{bit}]")
+    next_value = new_net(f"u_registers.threshold_next[{bit}]")
+    add_cell("DFFHQNx1_ASAP7_75t_L", register_names[bit],
+             {"CLK": clock_net, "D": next_value, "QN": value_n})
+    add_cell("INVx1_ASAP7_75t_L", f"eco_threshold_value[{bit}]", {"A": value_n, "Y": value})
+    add_cell("AO22x1_ASAP7_75t_L", f"eco_threshold_kept[{bit}]",
+             {"A1": write, "A2": write_data[bit], "B1": write_n, "B2": value, "Y": kept})
+    if reset_value >> bit & 1:
+        add_cell("OR2x2_ASAP7_75t_L", f"eco_threshold_next[{bit}]",
+                 {"A": reset, "B": kept, "Y": next_value})
+    else:
+        add_cell("AND2x2_ASAP7_75t_L", f"eco_threshold_next[{bit}]",
+                 {"A": reset_n, "B": kept, "Y": next_value})
+    threshold.append(value)
+
+# The banks' compares and the read-back take the register
+for bit in range(4):
+    move_loads(signal_loads[("threshold", bit)], threshold[bit])
+    move_loads(signal_loads[("read", bit)], threshold[bit])
+
+# The register is always writable, and the decode refuses a write of 0
+writable = new_net("u_registers.threshold_writable")
+add_cell("TIEHIx1_ASAP7_75t_L", "eco_threshold_writable", {"H": writable})
+move_loads(signal_loads[("writable", 0)], writable)
+
+# Each bank's report takes the path of the packet in its write-back stage
+for bank in range(8):
+    for bit in range(6):
+        sample = find_inst(f"g_bank[{bank}].u_bank.sample_path[{bit}]$_DFF_P_")
+        path = new_net(f"g_bank[{bank}].u_bank.hole_path[{bit}]")
+        add_cell("INVx1_ASAP7_75t_L", f"g_bank[{bank}].eco_hole_path[{bit}]",
+                 {"A": sample.findITerm("QN").getNet(), "Y": path})
+        move_loads(signal_loads[("path", bank, bit)], path)
+
+# The tie cells stay in place, unconnected, so that no frozen cell moves
+for inst, net in spare_ties:
+    if net.getITerms() and all(iterm.isOutputSignal() for iterm in net.getITerms()):
+        odb.dbNet_destroy(net)
+    else:
+        fail(f"tie net {net.getName()} still has loads")
+
+# ============================================================================
+# Placement of the new cells
+# ============================================================================
+#
+# Each new cell starts at the middle of the pins it connects, and the
+# legalizer then moves it into the nearest free sites with every other cell
+# locked.
+
+
+def pin_centre(iterm):
+    box = iterm.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+for _ in range(3):
+    for inst in added_insts:
+        points = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.isSpecial() or net == clock_net:
+                continue
+            for other in net.getITerms():
+                if other.getInst() != inst and other.getInst().isPlaced():
+                    points.append(pin_centre(other))
+        if points:
+            x = sum(point[0] for point in points) // len(points)
+            y = sum(point[1] for point in points) // len(points)
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("PLACED")
+
+locked_insts = []
+for inst in block.getInsts():
+    if inst.getName() in placed_before and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked_insts.append(inst)
+tcl("set_placement_padding -global -left 1 -right 1")
+tcl("detailed_placement")
+for inst in locked_insts:
+    inst.setPlacementStatus("PLACED")
+
+# ============================================================================
+# Slew, capacitance, setup and hold
+# ============================================================================
+
+tcl("read_extracted_parasitics")
+figures_edited = figures()
+
+# Repair may add cells on the new nets only, so no frozen cell is resized,
+# moved or removed. The flag is set only now, because the database refuses
+# to disconnect a pin of such a cell.
+frozen_insts = [inst for inst in block.getInsts() if inst.getName() in placed_before]
+for inst in frozen_insts:
+    inst.setDoNotTouch(True)
+
+tcl(f"repair_design -slew_margin {environment['REPAIR_SLEW_MARGIN']} "
+    f"-cap_margin {environment['REPAIR_CAP_MARGIN']}")
+tcl(f"repair_timing -setup -setup_margin {environment['REPAIR_SETUP_MARGIN_PS']} "
+    f"-repair_tns {environment['REPAIR_TNS']}")
+tcl(f"repair_timing -hold -hold_margin {environment['HOLD_MARGIN_PS']}")
+
+# Cells that repair added or resized are legalized the same way
+changed_insts = []
+locked_insts = []
+for inst in block.getInsts():
+    before = placed_before.get(inst.getName())
+    if before is None or inst.getMaster().getName() != before[0]:
+        changed_insts.append(inst)
+    elif inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked_insts.append(inst)
+tcl("detailed_placement")
+for inst in locked_insts:
+    inst.setPlacementStatus("PLACED")
+for inst in frozen_insts:
+    inst.setDoNotTouch(False)
+tcl("check_placement -verbose")
+tcl("global_connect")
+tcl("read_extracted_parasitics")
+figures_repaired = figures()
+
+# ============================================================================
+# Incremental routing
+# ============================================================================
+#
+# A net is routed again when its pins changed or a cell on it was added,
+# resized or moved.
+
+reroute_nets = {}
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    if pins_before.get(net.getName()) != net_pins(net):
+        reroute_nets[net.getName()] = net
+for inst in block.getInsts():
+    before = placed_before.get(inst.getName())
+    if before is None or before[0] != inst.getMaster().getName() or before[1] != inst.getLocation():
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and not net.isSpecial():
+                reroute_nets[net.getName()] = net
+for net in reroute_nets.values():
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+
+global_start = time.time()
+tcl(f"global_route -end_incremental -congestion_report_file {report_dir}/eco_congestion.rpt")
+global_seconds = time.time() - global_start
+
+design.writeDb(environment["OUT_DB"])
+
+# ============================================================================
+# Report
+# ============================================================================
+
+moved = [name for name, (master, location, status) in placed_before.items()
+         if (inst := block.findInst(name)) is None or inst.getLocation() != location]
+with open(f"{report_dir}/eco.rpt", "w") as report:
+    report.write(f"{'figure':<24} {'frozen':>16} {'edited':>16} {'repaired':>16}\n")
+    for name, value in figures_before.items():
+        report.write(f"{name:<24} {value:>16} {figures_edited[name]:>16} {figures_repaired[name]:>16}\n")
+    report.write("\n")
+    report.write(f"{'cells_added':<24} {len(added_insts)}\n")
+    report.write(f"{'cells_changed':<24} {len(changed_insts)}\n")
+    report.write(f"{'frozen_cells_moved':<24} {len(moved)}\n")
+    report.write(f"{'spare_tie_cells':<24} {len(spare_ties)}\n")
+    report.write(f"{'tie_loads_on_swapped_pins':<24} {swapped_pins}\n")
+    report.write(f"{'nets_rerouted':<24} {len(reroute_nets)}\n")
+    report.write(f"{'global_route':<24} {global_seconds:.1f} s\n")
+    report.write(f"{'eco_stage':<24} {time.time() - start_time:.1f} s\n")
+if moved:
+    fail(f"{len(moved)} frozen cells moved or removed: {moved[:8]}")
