@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c153919..723945c 100644
+index c153919..0f2bc86 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -276,10 +276,11 @@ After each accepted packet, with its mark set and the base advanced, the
@@ -31,7 +31,7 @@ index c153919..723945c 100644
  
  The verdict gives the kind, released (0 unless in order) and held after the
  packet, for every kind.
-@@ -349,13 +348,60 @@ and a mask of zero leaves the word intact. The outcome of three or more set
+@@ -349,6 +348,46 @@ and a mask of zero leaves the word intact. The outcome of three or more set
  bits is not defined. Only a packet's state write takes the mask, so the words written
  by the initialization cannot be given an error from the ports.
  
@@ -56,8 +56,8 @@ index c153919..723945c 100644
 +due run, with its later count, which can then exceed the threshold. Each
 +accepted packet still reports at most one run, so the due runs leave one per
 +accepted packet, lowest first. An accepted packet that reports leaves its flow
-+with no more due runs than before it, and one that reports nothing leaves at
-+most one more. Runs that are still due when the flow's packets stop are never
++with no more due runs than before it, and one that reports nothing leaves no
++due run. Runs that are still due when the flow's packets stop are never
 +reported, and the sources' own timer (section 8.2) covers them.
 +
 +For example, with base 100 missing, 101 and 103 held and the threshold
@@ -66,34 +66,19 @@ index c153919..723945c 100644
 +packets opens a gap as its report closes one, so 112 and 114 are still due
 +when the flow stops and are not reported.
 +
-+One exception applies to a packet sent to its bank in the cycle after a
-+packet of the same flow that reported a run. Such a packet tests only the
-+number directly above the mark that ended that run. It reports that
-+number's run when the number is still missing, the packet's own number lies
-+above it and its later count meets the threshold. Otherwise it reports
-+nothing, and the lowest due run is left to the flow's next accepted packet.
-+With base 100 missing, 101, 102 and 104 to 106 held and the threshold lowered
-+from 15 to 1, 107 reports 100. When 108 follows one cycle later it tests
-+102, which is held, and reports nothing. Two or more cycles later, 108
-+reports 103 with later count 5. The exception can change an outcome only
-+while the flow has a due run before the packet arrives, so only after a
-+lowered threshold. Otherwise the one run that the packet can make due is the
-+run directly above the mark that ended the run ahead, which is the number
-+tested.
++The outcome does not depend on the spacing of a flow's packets. A packet
++sent to its bank in the cycle after a same-flow packet that reported a run
++reports the lowest due run like any other, also when the number directly
++above that run's end is held, when the packet fills that number itself, or
++when the packet is in order. For example, with base 100 missing, 101, 102
++and 104 to 106 held and the threshold lowered from 15 to 1, 107 reports 100
++with later count 6, and 108 then reports 103 with later count 5, whether it
++follows one cycle later or more.
 +
  7. Ordering of one flow
  =======================
  
- The rules of section 6.2 apply one packet at a time in the order of
- dispatch, as if each packet saw every earlier packet's complete result. This
- holds for same-flow packets sent to a bank at any spacing, including
--consecutive cycles, with the single exception of section 6.3.
-+consecutive cycles, with the exceptions of section 6.3 and, after a lowered
-+threshold, section 6.5.
- 
- 8. Hole reports
- ===============
-@@ -371,14 +417,19 @@ Bits       Field      Meaning
+@@ -371,14 +410,19 @@ Bits       Field      Meaning
  47:38      flow       flow number
  37:14      seq        the missing sequence number
  13:7       later      later count of the number at the report (section 6.2)
@@ -115,7 +100,7 @@ index c153919..723945c 100644
  reported again when its retransmission is lost, and a missing number with
  fewer later arrivals than the threshold is never reported, so sources still
  need a retransmission timer of their own. A packet judged beyond window is
-@@ -503,7 +554,7 @@ Address  Name                     Access  Reset        Function
+@@ -503,7 +547,7 @@ Address  Name                     Access  Reset        Function
  0x03     ``INJECT_MASK_HIGH``     RW      0x00000000   flip mask bits 63:32
  0x04     ``INJECT_MASK_LOW``      RW      0x00000000   flip mask bits 31:0
  0x05     ``INJECT_CONTROL``       RW      0x00000000   bit 3: armed, bits 2:0: bank
@@ -124,7 +109,7 @@ index c153919..723945c 100644
  0x10     ``COUNT_IN_ORDER``       RO      0            verdicts of kind in order
  0x11     ``COUNT_OUT_OF_ORDER``   RO      0            verdicts of kind out of order
  0x12     ``COUNT_DUPLICATE``      RO      0            verdicts of kind duplicate
-@@ -521,12 +572,20 @@ bits 2:0. The bit reads 1 until the injected write has happened, and is then
+@@ -521,12 +565,20 @@ bits 2:0. The bit reads 1 until the injected write has happened, and is then
  cleared by the block. A write to ``SKEW_SAMPLES_LOG2`` also clears every
  path's sums and waiting estimate.
  
@@ -147,12 +132,12 @@ index c153919..723945c 100644
  completes with error clear. A read returns the register's value at one cycle
  of the access. A write takes effect at one cycle of the access. The data
  beats of an error response carry no meaning.
-@@ -552,6 +611,8 @@ Register access during a core reset or initialization   Error status, no effect
+@@ -552,6 +604,8 @@ Register access during a core reset or initialization   Error status, no effect
  Counter read during traffic                             The value at one cycle of the access; the order against packets of that cycle is free
  Injection armed while the bank has packets in flight    Applies to one of them or to the next packet sent; which one is free (section 6.4)
  ``SKEW_SAMPLES_LOG2`` written during traffic            Takes effect at one cycle of the access; samples of that cycle may fall either side
 +``HOLE_THRESHOLD`` written during traffic               Packets sent after one cycle of the access are tested against the new value (section 6.5)
-+Same-flow packet one cycle behind a reporting packet    Tests only the number above the end of that run (section 6.5)
++Same-flow packet one cycle behind a reporting packet    Reports the flow's lowest due run, as at any other spacing (section 6.5)
  Ring reset during an access                             The core completes the access; no response is sent
  Core reset during an access                             The access completes once the core leaves reset, with error set
  ======================================================  ===============================================================
