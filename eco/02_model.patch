@@ -1,5 +1,5 @@
 diff --git a/model/README.rst b/model/README.rst
-index 6491100..a916797 100644
+index 6491100..cf3369c 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -165,8 +165,9 @@ from memory (32 s). Ending the first case's run at the registered end where
@@ -21,15 +21,15 @@ index 6491100..a916797 100644
 -initialization sweep and resets. The bench covers these, except the changing
 -threshold, which belongs to the change order.
 +initialization sweep and resets. The bench covers these, and
-+``test=threshold`` the changing threshold, which has not yet run on RTL.
-+Neither model has been run with a threshold written during traffic or with
-+the exception of a packet one cycle behind a same-flow report
++``test=threshold`` the changing threshold, including packets one, two and
++three cycles behind a same-flow report after the threshold is lowered.
++Neither model has been run with a threshold written during traffic
 +(*Purchase-RRT reassembly tracker: interface*, section 6.5).
  
  3. Results
  ==========
 diff --git a/model/rrt_model.py b/model/rrt_model.py
-index 7450ca1..8f4cce1 100644
+index 7450ca1..d075587 100644
 --- a/model/rrt_model.py
 +++ b/model/rrt_model.py
 @@ -4,6 +4,7 @@
@@ -62,73 +62,49 @@ index 7450ca1..8f4cce1 100644
  
  
  @dataclass(frozen=True)
-@@ -168,13 +171,17 @@ class FlowTable:
+@@ -168,13 +171,14 @@ class FlowTable:
          self.threshold = threshold
  
      def judge(self, flow: int, seq: int, delay: int,
 -              stale_base: int | None = None, lost_context: bool = False) -> Judgment:
 +              stale_base: int | None = None, lost_context: bool = False,
-+              ahead_reported: bool = False, path: int = 0) -> Judgment:
-+        """ahead_reported: the packet sent to the bank one cycle before was of
-+        the same flow and reported a run. path goes into the reports."""
++              path: int = 0) -> Judgment:
          state = None if lost_context else self.states[flow]
-+        report = (ahead_reported, path)
  
          # rule 1: empty flow
          if state is None:
              self.states[flow] = FlowState(base=(seq + 1) % SEQ_MODULUS, min_delay=delay)
 -            return self._accept(flow, self.states[flow], Kind.IN_ORDER, 0, delay, seq)
-+            return self._accept(flow, self.states[flow], Kind.IN_ORDER, 0, delay, seq, report)
++            return self._accept(flow, self.states[flow], Kind.IN_ORDER, 0, delay, seq, path)
  
          judged_base = state.base
          offset = (seq - state.base) % SEQ_MODULUS
-@@ -203,24 +210,35 @@ class FlowTable:
+@@ -203,19 +207,19 @@ class FlowTable:
                  advance += 1
              state.base = (state.base + advance) % SEQ_MODULUS
              state.reported_end = max(state.reported_end - advance, 0)
 -            return self._accept(flow, state, Kind.IN_ORDER, advance - 1, delay, judged_base)
-+            return self._accept(flow, state, Kind.IN_ORDER, advance - 1, delay, judged_base, report)
++            return self._accept(flow, state, Kind.IN_ORDER, advance - 1, delay, judged_base, path)
  
          # rule 5: inside the window
          state.set_mark(seq)
 -        return self._accept(flow, state, Kind.OUT_OF_ORDER, 0, delay, judged_base)
-+        return self._accept(flow, state, Kind.OUT_OF_ORDER, 0, delay, judged_base, report, offset)
++        return self._accept(flow, state, Kind.OUT_OF_ORDER, 0, delay, judged_base, path)
  
--    def _accept(self, flow: int, state: FlowState, kind: Kind, released: int,
+     def _accept(self, flow: int, state: FlowState, kind: Kind, released: int,
 -                delay: int, judged_base: int) -> Judgment:
-+    def _accept(self, flow: int, state: FlowState, kind: Kind, released: int, delay: int,
-+                judged_base: int, report: tuple[bool, int], own: int | None = None) -> Judgment:
++                delay: int, judged_base: int, path: int) -> Judgment:
          state.min_delay = min(state.min_delay, delay)
 -        holes = self._hole_search(flow, state)
-+        holes = self._hole_search(flow, state, report, own)
++        holes = self._hole_search(flow, state, path)
          return Judgment(kind, released, state.held, True, delay - state.min_delay, holes, judged_base)
  
 -    def _hole_search(self, flow: int, state: FlowState) -> tuple[HoleReport, ...]:
-+    def _hole_search(self, flow: int, state: FlowState, report: tuple[bool, int],
-+                     own: int | None) -> tuple[HoleReport, ...]:
-+        """own is the packet's offset when it was judged out of order."""
-+        ahead_reported, path = report
++    def _hole_search(self, flow: int, state: FlowState, path: int) -> tuple[HoleReport, ...]:
          marks = state.offset_marks()
--        missing = ~marks & (1 << WINDOW) - 1 & -(1 << state.reported_end)
--        if not missing:
--            return ()
--        candidate = (missing & -missing).bit_length() - 1
-+
-+        # Behind a same-flow report one cycle ahead, only the number above the
-+        # mark that ended that run is tested, and only below the own number.
-+        if ahead_reported:
-+            candidate = state.reported_end + 1
-+            if own is None or own <= candidate or marks >> candidate & 1:
-+                return ()
-+        else:
-+            missing = ~marks & (1 << WINDOW) - 1 & -(1 << state.reported_end)
-+            if not missing:
-+                return ()
-+            candidate = (missing & -missing).bit_length() - 1
- 
-         above = marks >> candidate + 1
-         later = bin(above).count("1")
-@@ -231,7 +249,7 @@ class FlowTable:
+         missing = ~marks & (1 << WINDOW) - 1 & -(1 << state.reported_end)
+         if not missing:
+@@ -231,7 +235,7 @@ class FlowTable:
          # run always ends inside the window.
          end = candidate + (above & -above).bit_length()
          state.reported_end = end
@@ -137,7 +113,7 @@ index 7450ca1..8f4cce1 100644
                       for offset in range(candidate, end))
  
  
-@@ -312,6 +330,7 @@ class SegmentResult:
+@@ -312,6 +316,7 @@ class SegmentResult:
      loose:        bool
      reset_at:     int | None
      notes:        list[str] = field(default_factory=list)
@@ -145,7 +121,7 @@ index 7450ca1..8f4cce1 100644
  
      @property
      def transfers(self) -> int:
-@@ -346,8 +365,8 @@ COUNT_SKEW_LOST     = 0x18
+@@ -346,8 +351,8 @@ COUNT_SKEW_LOST     = 0x18
  
  COUNTERS = (COUNT_IN_ORDER, COUNT_OUT_OF_ORDER, COUNT_DUPLICATE, COUNT_BEYOND_WINDOW,
              COUNT_CORRECTED, COUNT_UNCORRECTED, COUNT_HOLES, COUNT_COLLISIONS, COUNT_SKEW_LOST)
@@ -156,7 +132,7 @@ index 7450ca1..8f4cce1 100644
  KIND_COUNTER = {Kind.IN_ORDER: COUNT_IN_ORDER, Kind.OUT_OF_ORDER: COUNT_OUT_OF_ORDER,
                  Kind.DUPLICATE: COUNT_DUPLICATE, Kind.BEYOND_WINDOW: COUNT_BEYOND_WINDOW}
  
-@@ -390,6 +409,7 @@ class Tracker:
+@@ -390,6 +395,7 @@ class Tracker:
          self.paths = paths
          self._latest_base: dict[int, int | None] = {}
          self._skew_write: tuple[int, int, int] | None = None
@@ -164,7 +140,7 @@ index 7450ca1..8f4cce1 100644
          self.core_reset()
          self.initialization_done()
  
-@@ -433,14 +453,18 @@ class Tracker:
+@@ -433,14 +439,18 @@ class Tracker:
          if address == INJECT_CONTROL:
              return RegisterResult(False, int(self.inject_armed) << 3 | self.inject_bank)
          if address == HOLE_THRESHOLD_REG:
@@ -185,7 +161,7 @@ index 7450ca1..8f4cce1 100644
              if any(waiting is not None for waiting in self.skew_waiting):
                  raise ModelAmbiguity("SKEW_SAMPLES_LOG2 written while an estimate waits on its port")
              self.skew.log2 = data & 7
-@@ -489,22 +513,35 @@ class Tracker:
+@@ -489,22 +499,35 @@ class Tracker:
                      fabric_rate: int = 1, hole_ready: ReadySchedule = HIGH,
                      skew_ready: ReadySchedule = HIGH, reset_at: int | None = None,
                      loose: bool = False,
@@ -226,15 +202,7 @@ index 7450ca1..8f4cce1 100644
  
          sources = [deque(enumerate(lane_offers)) for lane_offers in offers]
          queues: list[deque[LaneRecord]] = [deque(), deque()]
-@@ -513,6 +550,7 @@ class Tracker:
-         holes: list[tuple[int, HoleReport]] = []
-         estimates: list[tuple[int, SkewMessage]] = []
-         self._latest_base: dict[int, int | None] = {}
-+        self._last_reported: dict[int, bool] = {}
-         edge = 0
- 
-         while any(sources) or any(queues) or (skew_log2_write and edge <= skew_log2_write[2]):
-@@ -537,7 +575,11 @@ class Tracker:
+@@ -537,7 +560,11 @@ class Tracker:
              edge += 1
  
          self._skew_write = None
@@ -247,44 +215,23 @@ index 7450ca1..8f4cce1 100644
          if loose:
              self.collisions_known = False
          if reset_at is not None:
-@@ -571,8 +613,10 @@ class Tracker:
-         # hazard window of the bank
-         reads_stored = all(entry[1] != flow for entry in recent)
-         stale_base = None
-+        ahead_reported = False
-         if recent and recent[-1][0] == edge - 1 and recent[-1][1] == flow:
-             stale_base = recent[-1][2]
-+            ahead_reported = recent[-1][3]
- 
-         # context errors
-         lost_context = False
-@@ -588,7 +632,8 @@ class Tracker:
+@@ -588,7 +615,7 @@ class Tracker:
          if loose:
              self._check_stale_free(descriptor)
  
 -        judgment = self.table.judge(flow, descriptor.seq, record.delay, stale_base, lost_context)
-+        judgment = self._judge(descriptor, record.delay, edge, stale_base, lost_context,
-+                               ahead_reported, loose)
++        judgment = self._judge(descriptor, record.delay, edge, stale_base, lost_context)
          self._latest_base[flow] = judgment.judged_base
  
          # write-back, with an armed injection
-@@ -599,7 +644,7 @@ class Tracker:
-             self.inject_armed = False
-         else:
-             self.stored_error[flow] = 0
--        recent.append((edge, flow, judgment.judged_base))
-+        recent.append((edge, flow, judgment.judged_base, bool(judgment.holes)))
- 
-         record.send_edge = edge
-         record.verdict = Verdict(judgment.kind, judgment.released, judgment.held,
-@@ -620,6 +665,40 @@ class Tracker:
+@@ -620,6 +647,32 @@ class Tracker:
                      raise ModelAmbiguity("skew estimate formed in a loose segment")
                  self._form_estimate(message, edge, estimates, skew_ready)
  
 +    def _judge(self, descriptor: Descriptor, delay: int, edge: int, stale_base: int | None,
-+               lost_context: bool, ahead_reported: bool, loose: bool) -> Judgment:
-+        """Judges a packet under every threshold and spacing that the segment
-+        leaves free, all of which must give the same reports."""
++               lost_context: bool) -> Judgment:
++        """Judges a packet under every threshold that the segment leaves free,
++        all of which must give the same reports."""
 +        thresholds = [self.table.threshold]
 +        if self._threshold_write:
 +            old, new, first, last = self._threshold_write
@@ -293,33 +240,25 @@ index 7450ca1..8f4cce1 100644
 +            elif edge >= first - SETTLE_EDGES:
 +                thresholds = [old, new]
 +        flow = descriptor.flow
-+        spacings = [ahead_reported]
-+        if loose and self._last_reported.get(flow):
-+            spacings = [False, True]
 +        saved = self.table.states[flow]
 +        judgments = []
 +        for threshold in thresholds:
-+            for spacing in spacings:
-+                self.table.states[flow] = copy.copy(saved)
-+                self.table.threshold = threshold
-+                judgments.append(self.table.judge(flow, descriptor.seq, delay, stale_base, lost_context,
-+                                                  spacing, descriptor.path))
++            self.table.states[flow] = copy.copy(saved)
++            self.table.threshold = threshold
++            judgments.append(self.table.judge(flow, descriptor.seq, delay, stale_base, lost_context,
++                                              descriptor.path))
 +        if self._threshold_write:
 +            self.table.threshold = self._threshold_write[0]
-+        self._last_reported[flow] = bool(judgments[-1].holes)
 +        if any(judgment.holes != judgments[0].holes for judgment in judgments):
-+            if len(thresholds) > 1:
-+                raise ModelAmbiguity(f"flow {flow} seq {descriptor.seq:#x} reports depend on a "
-+                                     f"HOLE_THRESHOLD write at edge {edge}")
-+            raise ModelAmbiguity(f"flow {flow} seq {descriptor.seq:#x} reports depend on its "
-+                                 f"spacing in a loose segment")
++            raise ModelAmbiguity(f"flow {flow} seq {descriptor.seq:#x} reports depend on a "
++                                 f"HOLE_THRESHOLD write at edge {edge}")
 +        return judgments[-1]
 +
      # -------------------------------------------------------------------------
      # Skew estimates waiting on the port
      # -------------------------------------------------------------------------
 diff --git a/tests/test_model.py b/tests/test_model.py
-index 5f211ac..3b474d7 100644
+index 5f211ac..66c7f8e 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -34,7 +34,12 @@ def verdicts(result, lane=0):
@@ -495,7 +434,7 @@ index 5f211ac..3b474d7 100644
          self.assertEqual(tracker.register_read(rrt.COUNT_HOLES).data, 125)
  
      def test_hole_queue_counts_runs(self):
-@@ -586,5 +591,219 @@ class HoleCases(unittest.TestCase):
+@@ -586,5 +591,245 @@ class HoleCases(unittest.TestCase):
                  self.assertEqual(list(judgment.holes), due)
  
  
@@ -605,16 +544,22 @@ index 5f211ac..3b474d7 100644
 +            self.assertEqual(sends[1] - sends[0], spacing)
 +            return [(report.seq, report.later, report.path) for report in holes(result)]
 +
-+        # the number above the run's end is held
-+        self.assertEqual(run((101, 102, 104, 105, 106), 108, 1),
-+                         [(100, 6, 1), (103, 5, 2)] if WRONG else [(100, 6, 1), (103, 6, 3)])
-+        self.assertEqual(run((101, 102, 104, 105, 106), 108, 2),
-+                         [(100, 6, 1), (103, 5, 2)] + [(seq, 1, 3) for seq in range(109, 120)])
++        # The second packet reports the lowest due run at every spacing,
++        # whether the number above the first run's end is held, missing,
++        # filled by the packet itself, or above the packet's own number.
++        cases = {((101, 102, 104, 105, 106), 108): [(100, 6, 1), (103, 5, 2)]
++                 + [(seq, 1, 3) for seq in range(109, 120)],
++                 ((101, 103), 108): [(100, 3, 1), (102, 3, 2)] + [(seq, 3, 3) for seq in (104, 105, 106)],
++                 ((101, 103), 102): [(100, 3, 1)] + [(seq, 1, 2) for seq in (104, 105, 106)]
++                 + [(seq, 1, 3) for seq in range(108, 120)],
++                 ((101, 103), 100): [(100, 3, 1), (102, 2, 2)] + [(seq, 2, 3) for seq in (104, 105, 106)]}
++        for (held, second), expected in cases.items():
++            for spacing in (1, 2, 5):
++                self.assertEqual(run(held, second, spacing), expected)
 +
-+        # the number above the run's end is missing, with the own number above it or below
-+        self.assertEqual(run((101, 103), 108, 1), [(100, 3, 1), (102, 3, 2)]
-+                         + [(seq, 3, 3) for seq in (104, 105, 106)])
-+        self.assertEqual(run((101, 103), 100, 1), [(100, 3, 1), (102, 3, 3)])
++        # the test of the number above the end alone, one cycle behind
++        if WRONG:
++            self.assertEqual(run((101, 102, 104, 105, 106), 108, 1), [(100, 6, 1), (103, 6, 3)])
 +
 +    def test_own_number_fills_the_first_run(self):
 +        tracker = Tracker()
@@ -670,35 +615,52 @@ index 5f211ac..3b474d7 100644
 +        self.assertEqual(holes(result), [HoleReport(9, 300, 1, 24), HoleReport(9, 301, 1, 24),
 +                                         HoleReport(9, 303, 1, 25), HoleReport(9, 304, 1, 25)])
 +
-+    def test_exception_exact_at_a_fixed_threshold(self):
++    def test_lowest_due_run_under_changing_thresholds(self):
++        """Each accepted packet reports the run of the lowest unreported
++        missing number when that number's later count meets the threshold,
++        and nothing otherwise, for thresholds that change between packets."""
 +        generator = random.Random(13)
-+        for threshold in (1, 2, 3, 5, 8, 15):
-+            tables = [rrt.FlowTable(15 if WRONG else threshold), rrt.FlowTable(threshold)]
-+            ahead = False
-+            for step in range(3000):
-+                if WRONG and step == 1500:
-+                    tables[0].threshold = threshold
-+                state = tables[1].states[0]
-+                seq = (0 if state is None else state.base) + generator.randrange(-3, 140)
-+                exception, sequential = (table.judge(0, seq, 0, ahead_reported=flag)
-+                                         for table, flag in zip(tables, (ahead, False)))
-+                self.assertEqual(exception.holes, sequential.holes)
-+                ahead = bool(exception.holes) and generator.random() < 0.7
++        table = rrt.FlowTable()
++        reported: set[int] = set()
++        several = 0
++        for step in range(6000):
++            if step % 40 == 0:
++                table.threshold = generator.choice((1, 2, 3, 5, 8, 15))
++            state = table.states[0]
++            base = 0 if state is None else state.base
++            judgment = table.judge(0, base + generator.randrange(-3, 140), 0)
++            state = table.states[0]
++            expected = []
++            if judgment.accepted:
++                reported = {seq for seq in reported if (seq - state.base) % rrt.SEQ_MODULUS < rrt.WINDOW}
++                marks = state.offset_marks()
++                due = []
++                for offset in range(rrt.WINDOW):
++                    seq = (state.base + offset) % rrt.SEQ_MODULUS
++                    later = bin(marks >> offset + 1).count("1")
++                    if not marks >> offset & 1 and seq not in reported and later >= table.threshold:
++                        due.append(rrt.HoleReport(0, seq, later))
++                for hole in due:
++                    if hole.later != due[0].later and not WRONG:
++                        break
++                    expected.append(hole)
++                several += len({hole.later for hole in due}) > 1
++                reported |= {hole.seq for hole in expected}
++            self.assertEqual(list(judgment.holes), expected)
++        self.assertGreater(several, 0)
 +
 +    def test_due_runs_never_grow_at_a_reporting_packet(self):
 +        generator = random.Random(5)
 +        table = rrt.FlowTable()
 +        reported: set[int] = set()
-+        ahead = False
-+        grown = 0
++        lagging = 0
 +        for step in range(4000):
 +            if step % 50 == 0:
 +                table.threshold = generator.choice((1, 2, 3, 4, 8, 15))
 +            state = table.states[0]
 +            base = 0 if state is None else state.base
 +            before = set() if state is None else due_counts(state, reported, table.threshold)
-+            judgment = table.judge(0, base + generator.randrange(-3, 40), 0, ahead_reported=ahead)
-+            ahead = bool(judgment.holes) and generator.random() < 0.7
++            judgment = table.judge(0, base + generator.randrange(-3, 40), 0)
 +            state = table.states[0]
 +            reported = {seq for seq in reported if (seq - state.base) % rrt.SEQ_MODULUS < rrt.WINDOW}
 +            if judgment.holes:
@@ -707,11 +669,14 @@ index 5f211ac..3b474d7 100644
 +            reported |= {report.seq for report in judgment.holes}
 +            after = due_counts(state, reported, table.threshold)
 +
-+            # one more due run at most, and none at a packet that reports
-+            growth = 0 if judgment.holes or WRONG else 1
-+            self.assertLessEqual(len(after), len(before) + growth)
-+            grown += len(after) > len(before)
-+        self.assertGreater(grown, 0)
++            # none more at a packet that reports, and none left by an
++            # accepted packet that reports nothing
++            if judgment.holes:
++                self.assertLessEqual(len(after), len(before) - (1 if WRONG else 0))
++                lagging += bool(after)
++            elif judgment.accepted:
++                self.assertEqual(after, set())
++        self.assertGreater(lagging, 0)
 +
  if __name__ == "__main__":
      unittest.main()
