@@ -255,41 +255,62 @@ The pipeline model found no counterexample.
 The change order makes the hole threshold a ring register and puts the path
 of the triggering packet into the spare bits of the hole report. Its
 specification (*Purchase-RRT reassembly tracker: interface*, sections 6.5,
-8.1, 10.3 and 10.4), reference model, model tests and bench runs are written
-first, and are kept as patches that ``make eco_source`` applies to a copy of
-the frozen sources. The findings above that concern a writable threshold are
-taken into that specification as listed in the following table. Their model
-tests pass in the copy (``make eco_model``). The RTL of the change order is
-not yet written, so none of the bench runs named here has passed on RTL, and
-each stays open until it does. The specification of the change order has not
-yet been read by a reviewer outside the change.
+8.1, 10.3 and 10.4), reference model, model tests, bench runs and RTL are
+kept as patches that ``make eco_source`` applies to a copy of the frozen
+sources. The findings above that concern a writable threshold are taken into
+that specification as listed in the following table.
+
+The first text of section 6.5 followed the bank pipeline before the RTL
+freeze, in which a packet one cycle behind a same-flow report tested only the
+number directly above that report's run. The renewed pipeline searches the
+run in W3 from the reported end and count beyond that the packet one ahead
+leaves in the write-back register (plan, section 5.2), so every packet
+reports the lowest due run whatever its spacing. The specification now
+states that rule without an exception. The held case of ``test=threshold``
+(104, then 105 one cycle later, then 107, after the threshold is lowered
+from 3 to 1) shows the difference: the RTL reports 103 with later count 2
+at 105, where the exception expected nothing.
+
+Every cover below was run on the patched copy with the RTL patch applied.
+``make eco_model`` passed its 62 model tests and rejected all wrong
+expectations, and ``signoff run`` with ``--only lock,design,bench`` passed
+every one of the 12 bench runs (16 of 16 items), ``test=threshold``
+included. The specification of the change order has not yet been read by a
+reviewer outside the change.
 
 =====  ========  ======================================================  ======================================================  ================================================================
 Id     Severity  Failing case                                            Fix                                                     Cover
 =====  ========  ======================================================  ======================================================  ================================================================
-R7     serious   Threshold lowered from 3 to 1 with count 2: never       Specification section 6.5: a written threshold applies  open on RTL: ``test=threshold`` (lowered from 3 to 1 and raised
-                 reported. Raised from 3 to 5 after a report: reported   from one cycle of the access and changes no flow        from 1 to 5 during traffic with holes pending); model tests
-                 twice.                                                  state. The reported end never moves down, so a lowered  ``test_lowered_threshold_reports_at_the_next_accepted_packet``,
-                                                                         threshold reports at the flow's next accepted packet    ``test_raised_threshold_never_repeats``,
-                                                                         and a raised one repeats nothing.                       ``test_threshold_write_during_traffic``
-C14    minor     The hole test lacked the condition of an accepted       Specification section 6.5: a duplicate or a packet      open on RTL: ``test=threshold`` (a duplicate and a packet beyond
-                 packet. Once the threshold is lowered, a duplicate of   beyond the window is never tested, whatever the         the window first after the lowering); model test
-                 a flow with reported clear would report.                threshold.                                              ``test_lowered_threshold_reports_at_the_next_accepted_packet``
-V1     serious   Threshold lowered from 3 to 1 with 100 and 102          Specification section 6.5 states the lag and its        open on RTL: ``test=threshold`` (the case itself, then the runs
-                 unreported, then 105, 107 to 115 each opening a gap:    bound: one due run per accepted packet, lowest first,   left due drained one per packet and held back by a raised
-                 two runs stay due, and 112 and 114 are never reported   no more due runs after a packet that reports and at     threshold); model tests ``test_due_runs_leave_one_per_packet``,
-                 if the flow stops.                                      most one more after any other. Runs still due when the  ``test_due_runs_never_grow_at_a_reporting_packet``
-                                                                         flow stops are left to the sources' timer.
-V2     minor     Threshold 15 lowered to 1, then 107 and 108 in          Specification section 6.5 states the exception: a       open on RTL: ``test=threshold`` (the number above the run held,
-                 consecutive cycles: 108 reports nothing where two       packet one cycle behind a same-flow report tests only   missing, or below the packet's own number at one cycle, the held
-                 cycles apart it reports 103.                            the number above the mark that ended that run. It can   case at two, and a same-flow pair of one cycle); model tests
-                                                                         change an outcome only after a lowered threshold.       ``test_packet_one_cycle_behind_a_report``,
-                                                                                                                                 ``test_exception_exact_at_a_fixed_threshold``
-V6     minor     The threshold is a constant that synthesis folds into   Specification sections 10.3 and 10.4:                   open on RTL: ``test=threshold`` (reset value, read-back, writes
-                 16 compares, and ``HOLE_THRESHOLD`` reads 0 while the   ``HOLE_THRESHOLD`` is read-write with reset value 3     of 0, 0x10 and 0xFFFFFFF0, a write of 0 during traffic, a core
-                 block uses 3.                                           and reads the threshold in force. A write with bits     reset); model tests ``test_register_outcomes`` of the threshold
-                                                                         3:0 at 0 is refused with the error status and leaves    cases, ``test_write_of_zero_during_traffic``
-                                                                         the threshold.
+R7     serious   Threshold lowered from 3 to 1 with count 2: never       Specification section 6.5: a written threshold applies  passed: ``test=threshold`` (lowered from 3 to 1 and raised from
+                 reported. Raised from 3 to 5 after a report: reported   from one cycle of the access and changes no flow        1 to 5 during traffic with holes pending, lowered from 15 to 1,
+                 twice.                                                  state. The reported end never moves down, so a lowered  2 and 4 before random arrivals); model tests
+                                                                         threshold reports at the flow's next accepted packet,   ``test_lowered_threshold_reports_at_the_next_accepted_packet``,
+                                                                         at any spacing, and a raised one repeats nothing.       ``test_raised_threshold_never_repeats``,
+                                                                                                                                 ``test_threshold_write_during_traffic``,
+                                                                                                                                 ``test_lowest_due_run_under_changing_thresholds``
+C14    minor     The hole test lacked the condition of an accepted       Specification section 6.5: a duplicate or a packet      passed: ``test=threshold`` (a duplicate and a packet beyond the
+                 packet. Once the threshold is lowered, a duplicate of   beyond the window is never tested, whatever the         window first after the lowering); model tests
+                 a flow with reported clear would report.                threshold. Every accepted packet is tested, in order    ``test_lowered_threshold_reports_at_the_next_accepted_packet``,
+                                                                         ones included.                                          ``test_packet_one_cycle_behind_a_report`` (in-order case)
+V1     serious   Threshold lowered from 3 to 1 with 100 and 102          Specification section 6.5 states the lag and its        passed: ``test=threshold`` (the case itself, then the runs left
+                 unreported, then 105, 107 to 115 each opening a gap:    bound: one due run per accepted packet, lowest first,   due drained one per packet and held back by a raised threshold,
+                 two runs stay due, and 112 and 114 are never reported   no more due runs after a packet that reports and none   five due runs drained at spacings 1, 2 and 3); model tests
+                 if the flow stops.                                      after an accepted packet that reports nothing. Runs     ``test_due_runs_leave_one_per_packet``,
+                                                                         still due when the flow stops are left to the sources'  ``test_due_runs_never_grow_at_a_reporting_packet``
+                                                                         timer.
+V2     minor     Threshold 15 lowered to 1, then 107 and 108 in          Specification section 6.5: the outcome does not depend  passed: ``test=threshold`` (one cycle behind a report with the
+                 consecutive cycles: 108 reports nothing where two       on spacing. A packet one cycle behind a same-flow       number above the run held, missing, filled by the packet or
+                 cycles apart it reports 103, so spacing changes the     report reports the lowest due run like any other. The   above an in-order packet, the held case at two cycles, five due
+                 outcome.                                                exception of the older pipeline is removed, because     runs drained at spacings 1 to 3, random orders at spacings 1 to
+                                                                         the renewed W3 search takes the result of the packet    3 with 28 packets one cycle behind a report, a same-flow pair
+                                                                         one ahead from the write-back register.                 of one cycle); model test ``test_packet_one_cycle_behind_a_report``
+                                                                                                                                 (spacings 1, 2 and 5)
+V6     minor     The threshold is a constant that synthesis folds into   Specification sections 10.3 and 10.4:                   passed: ``test=threshold`` (reset value, read-back, writes of 0,
+                 16 compares, and ``HOLE_THRESHOLD`` reads 0 while the   ``HOLE_THRESHOLD`` is read-write with reset value 3     0x10 and 0xFFFFFFF0, a write of 0 during traffic, a core reset),
+                 block uses 3.                                           and reads the threshold in force. A write with bits     ``test=holes`` at thresholds 1, 3 and 15; model tests
+                                                                         3:0 at 0 is refused with the error status and leaves    ``test_register_outcomes`` of the threshold cases,
+                                                                         the threshold.                                          ``test_reports_at_each_threshold``,
+                                                                                                                                 ``test_write_of_zero_during_traffic``
 =====  ========  ======================================================  ======================================================  ================================================================
 
 Every hole report of the change order's bench runs is checked with its path.
