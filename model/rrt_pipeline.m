@@ -17,20 +17,25 @@ type
   threshold_t : 1..2;
   delay_t     : 0..DELAY_MAX;
   row_t       : 0..1;
+  bitmap_t    : array [mark_t] of boolean;
   kind_t      : enum { IN_ORDER, OUT_OF_ORDER, DUPLICATE, BEYOND_WINDOW };
 
   -- newest same-row packet at distance 3, 4 or 5, or none
   nearest_t   : enum { NEAREST_NONE, NEAREST_W2_OUTPUT, NEAREST_WRITEBACK, NEAREST_COPY };
 
-  -- The reported end is a bitmap index. The count of marks belongs to whole
+  -- source of the reported end and count beyond for W3
+  source_t    : enum { SOURCE_VIEW, SOURCE_AHEAD, SOURCE_WRITEBACK, SOURCE_COPY };
+
+  -- The reported end is a bitmap index, and the count beyond is taken modulo
+  -- the window like the 7-bit field. The count of marks belongs to whole
   -- states and views only: the context word does not store it.
   flow_t : record
     empty    : boolean;
     base     : sequence_t;
-    marks    : array [mark_t] of boolean;
+    marks    : bitmap_t;
     count    : count_t;
     reported : mark_t;
-    beyond   : beyond_t;
+    beyond   : count_t;
     minimum  : delay_t;
   end;
 
@@ -40,7 +45,7 @@ type
     held          : count_t;
     hole          : boolean;
     hole_sequence : sequence_t;
-    hole_later    : beyond_t;
+    hole_later    : count_t;
     hole_bound    : mark_t;
   end;
 
@@ -63,19 +68,20 @@ type
     double_error : boolean;
   end;
 
-  -- W0 register: the preview and whether it is a fresh flow
+  -- W0 register
   preview_t : record
     packet     : packet_t;
+    source     : source_t;
     preview    : flow_t;
     fresh      : boolean;
     error_seen : boolean;
   end;
 
-  -- W1 register: the view without the packet's own mark, the window tests,
-  -- the advance and the two hole search results, as offsets from the view's
-  -- base (WINDOW for none)
+  -- W1 register: the view without the packet's own mark, the window tests
+  -- and the advance with the own mark (WINDOW when every mark is passed)
   judged_t : record
     packet         : packet_t;
+    source         : source_t;
     sequence       : sequence_t;
     delay          : delay_t;
     view           : flow_t;
@@ -83,19 +89,37 @@ type
     rejected       : kind_t;
     offset         : sequence_t;
     advance        : advance_t;
-    candidate      : advance_t;
-    run_end        : advance_t;
     expected       : result_t;
     expected_state : flow_t;
   end;
 
-  -- Whole state of a packet past W2. The reported bit is kept in the W2
-  -- output only.
+  -- W2 register: the state after the packet, whose reported end and count
+  -- beyond are left undefined because W3 writes them, the held marks, and
+  -- the reported end and count beyond of a same-row packet at distance 2 or
+  -- 3 or of the view. Only the report and the two fields of the sequential
+  -- result are still to be checked.
+  advanced_t : record
+    valid           : boolean;
+    row             : row_t;
+    state           : flow_t;
+    accepted        : boolean;
+    offset          : mark_t;
+    view_base       : mark_t;
+    all_passed      : boolean;
+    held            : bitmap_t;
+    from_ahead      : boolean;
+    previous_end    : mark_t;
+    previous_beyond : count_t;
+    expected        : result_t;
+    expected_end    : mark_t;
+    expected_beyond : count_t;
+  end;
+
+  -- write-back register and its delayed copy
   stored_t : record
-    valid    : boolean;
-    row      : row_t;
-    state    : flow_t;
-    reported : boolean;
+    valid : boolean;
+    row   : row_t;
+    state : flow_t;
   end;
 
   sent_t : record
@@ -123,7 +147,7 @@ var
   read_stage     : read_t;
   w0_stage       : preview_t;
   w1_stage       : judged_t;
-  w2_output      : stored_t;
+  w2_output      : advanced_t;
   writeback      : stored_t;
   copy1          : stored_t;
 
@@ -244,7 +268,8 @@ begin
   return k;
 end;
 
-function same_flow(a : flow_t; b : flow_t; with_count : boolean) : boolean;
+-- fields other than the reported end and the count beyond, then those two
+function same_flow(a : flow_t; b : flow_t; with_count : boolean; with_end : boolean) : boolean;
 begin
   if a.empty | b.empty then
     return a.empty = b.empty;
@@ -255,13 +280,20 @@ begin
   if with_count & a.count != b.count then
     return false;
   end;
-  return a.base = b.base & a.reported = b.reported & a.beyond = b.beyond
-       & a.minimum = b.minimum;
+  if with_end & (a.reported != b.reported | a.beyond != b.beyond) then
+    return false;
+  end;
+  return a.base = b.base & a.minimum = b.minimum;
 end;
 
-function same_result(a : result_t; b : result_t) : boolean;
+function same_verdict(a : result_t; b : result_t) : boolean;
 begin
-  if a.kind != b.kind | a.released != b.released | a.held != b.held | a.hole != b.hole then
+  return a.kind = b.kind & a.released = b.released & a.held = b.held;
+end;
+
+function same_report(a : result_t; b : result_t) : boolean;
+begin
+  if a.hole != b.hole then
     return false;
   end;
   if a.hole then
@@ -298,13 +330,11 @@ begin
   flow.minimum := smaller(flow.minimum, delay);
 end;
 
--- The first number of a run is formed like the advanced base, from the
--- upper bits of the base and the run's first index.
-function run_first(base : sequence_t; offset : mark_t) : sequence_t;
-var index : mark_t;
-    upper : 0..SEQUENCE_SIZE;
+-- First number of a run, from the upper bits of the new base and the
+-- candidate's index, one block higher when the index lies below the base's.
+function run_first(base : sequence_t; index : mark_t) : sequence_t;
+var upper : 0..SEQUENCE_SIZE;
 begin
-  index := (base + offset) % WINDOW;
   upper := base - base % WINDOW;
   if index < base % WINDOW then
     upper := upper + WINDOW;
@@ -456,6 +486,23 @@ end;
 -- W0: preview from the whole states at distance 3 to 5 or the memory word
 -- ============================================================================
 
+-- Source of the reported end and count beyond, from the hazard tags. W3
+-- takes the packet one ahead from the write-back register, and W2 takes the
+-- packet two or three ahead from the write-back register or its delayed
+-- copy. Whole states farther ahead reach the view with both fields written.
+function source_of(packet : packet_t) : source_t;
+begin
+  if packet.distance_1 then
+    return SOURCE_AHEAD;
+  elsif packet.distance_2 then
+    return SOURCE_WRITEBACK;
+  elsif packet.nearest = NEAREST_W2_OUTPUT then
+    return SOURCE_COPY;
+  else
+    return SOURCE_VIEW;
+  end;
+end;
+
 function stage_w0(stage : read_t) : preview_t;
 var preview : preview_t;
     packet  : packet_t;
@@ -463,6 +510,7 @@ begin
   packet := stage.packet;
   undefine preview;
   preview.packet := packet;
+  preview.source := source_of(packet);
   preview.fresh := false;
   preview.error_seen := false;
 
@@ -497,21 +545,14 @@ begin
 end;
 
 -- ============================================================================
--- W1: view select, merge of the packet one ahead, window tests, first clear
--- marks from the base and the reported end
+-- W1: view select, merge of the packet one ahead, window tests, advance
 -- ============================================================================
 
 -- The packet one ahead adds its mark, its count increment when it lies
--- beyond the base, its count-beyond increment when it lies at or above the
--- reported end, and its delay. Its own W1 register holds none of them.
+-- beyond the base, and its delay. Its own W1 register holds none of them.
 procedure merge_ahead(var view : flow_t; sequence : sequence_t; delay : delay_t);
-var offset : sequence_t;
 begin
-  offset := offset_of(sequence, view.base);
-  add_packet(view, sequence, offset, delay);
-  if offset >= index_offset(view.reported, view.base) then
-    view.beyond := view.beyond + 1;
-  end;
+  add_packet(view, sequence, offset_of(sequence, view.base), delay);
 end;
 
 procedure stage_w1(var judged : judged_t; var stage : preview_t; var ahead : judged_t;
@@ -519,11 +560,11 @@ procedure stage_w1(var judged : judged_t; var stage : preview_t; var ahead : jud
 var own    : flow_t;
     packet : packet_t;
     offset : sequence_t;
-    ended  : mark_t;
 begin
   packet := stage.packet;
   undefine judged;
   judged.packet := packet;
+  judged.source := stage.source;
   judged.sequence := sequence;
   judged.delay := delay;
 
@@ -564,113 +605,71 @@ begin
     judged.offset := offset;
   end;
 
-  -- first clear marks from the base and from the reported end with the
-  -- packet's own mark when it is accepted, and the end of the first run at
-  -- or above the reported end without it
+  -- first clear mark from the base, with the own mark when accepted
   own := judged.view;
   if judged.accepted then
     own.marks[sequence % WINDOW] := true;
   end;
-  ended := index_offset(own.reported, own.base);
   judged.advance := first_clear(own, 0);
-  judged.candidate := first_clear(own, ended);
-  judged.run_end := run_end_from(judged.view, ended);
 end;
 
 -- ============================================================================
--- W2: own mark, hole search, repeated advance, kind, released
+-- W2: own mark, advance, count, kind, released, held marks
 -- ============================================================================
 
-procedure stage_w2(var judged : judged_t; var ahead : stored_t; var output : stored_t;
-                   var result : result_t);
-var state    : flow_t;
-    k        : advance_t;
-    ended    : advance_t;
-    beyond   : -WINDOW..2 * WINDOW;
-    later    : -WINDOW..2 * WINDOW;
-    first    : advance_t;
-    finish   : advance_t;
-    start    : advance_t;
-    own      : boolean;
-    case_two : boolean;
+procedure stage_w2(var judged : judged_t; var output : advanced_t; var result : result_t);
+var state : flow_t;
+    k     : advance_t;
+    index : mark_t;
 begin
   state := judged.view;
   if judged.accepted then
     add_packet(state, judged.sequence, judged.offset, judged.delay);
   end;
+  k := judged.advance;
+
+  undefine output;
+  output.valid := true;
+  output.row := judged.packet.row;
+  output.accepted := judged.accepted;
+  if judged.accepted then
+    output.offset := judged.offset;
+  end;
+  output.view_base := judged.view.base % WINDOW;
+  output.all_passed := (k = WINDOW);
+
+  -- held marks: the new bitmap with the indices passed by the advance set
+  for j : mark_t do
+    index := (judged.view.base + j) % WINDOW;
+    output.held[index] := state.marks[index] | j < k;
+  end;
+
+  apply_advance(state, k);
+  undefine state.reported;
+  undefine state.beyond;
+  output.state := state;
+
+  switch judged.source
+    case SOURCE_AHEAD:
+      output.from_ahead := true;
+    case SOURCE_WRITEBACK:
+      assert writeback.valid & writeback.row = output.row "distance 2 is not in the write-back register";
+      output.from_ahead := false;
+      output.previous_end := writeback.state.reported;
+      output.previous_beyond := writeback.state.beyond;
+    case SOURCE_COPY:
+      assert copy1.valid & copy1.row = output.row "distance 3 is not in the delayed copy";
+      output.from_ahead := false;
+      output.previous_end := copy1.state.reported;
+      output.previous_beyond := copy1.state.beyond;
+    case SOURCE_VIEW:
+      output.from_ahead := false;
+      output.previous_end := judged.view.reported;
+      output.previous_beyond := judged.view.beyond;
+  end;
 
   undefine result;
   result.released := 0;
-  result.hole := false;
-  undefine first;
-  undefine finish;
-
-  -- Reported bit of the packet one ahead, straight from its W2 output. It is
-  -- the only value taken from that packet in this stage.
-  case_two := false;
-  if judged.packet.distance_1 then
-    assert ahead.valid & ahead.row = judged.packet.row "distance 1 is not in the W2 output";
-    case_two := ahead.reported;
-  end;
-
-  ended := index_offset(judged.view.reported, judged.view.base);
-  if !case_two then
-    -- the candidate is the first clear mark at or above the reported end
-    own := judged.accepted & judged.offset >= ended;
-    beyond := judged.view.beyond;
-    if own then beyond := beyond + 1; end;
-    if judged.accepted & judged.candidate < WINDOW then
-      later := beyond - (judged.candidate - ended);
-      if later >= threshold then
-        first := judged.candidate;
-        if judged.run_end < judged.candidate then
-          finish := run_end_from(state, judged.run_end);
-        elsif judged.candidate < judged.offset & judged.offset < judged.run_end then
-          finish := judged.offset;
-        else
-          finish := judged.run_end;
-        end;
-      end;
-    end;
-  else
-    -- the packet one ahead reported the run that ends at the registered end
-    if judged.accepted & ended <= judged.offset & judged.offset < judged.candidate then
-      start := judged.offset;
-    else
-      start := judged.candidate;
-    end;
-    later := judged.view.beyond - (start - ended);
-    ended := judged.run_end;
-    beyond := later;
-    if judged.accepted & judged.offset >= ended then beyond := beyond + 1; end;
-    if judged.accepted & ended + 1 < WINDOW & later >= threshold then
-      if !marked_at(state, ended + 1) & judged.offset > ended + 1 then
-        first := ended + 1;
-        finish := run_end_from(state, ended);
-      end;
-    end;
-  end;
-
-  if !isundefined(first) then
-    result.hole := true;
-    result.hole_sequence := run_first(judged.view.base, first);
-    result.hole_later := later;
-    result.hole_bound := (judged.view.base + finish) % WINDOW;
-    ended := finish;
-    beyond := later;
-  end;
-
-  -- A reported end that the advance passes becomes the new base. The marks
-  -- between the two are all set.
-  k := judged.advance;
-  apply_advance(state, k);
-  if ended < k then
-    beyond := beyond - (k - ended);
-    ended := k;
-  end;
-  state.reported := (judged.view.base + ended) % WINDOW;
-  state.beyond := beyond;
-
   if !judged.accepted then
     result.kind := judged.rejected;
   elsif k > judged.offset then
@@ -680,12 +679,106 @@ begin
     result.kind := OUT_OF_ORDER;
   end;
   result.held := state.count;
+end;
+
+-- ============================================================================
+-- W3: hole run from the newest reported end, write-back register
+-- ============================================================================
+
+-- Lowest set index at or above the start, else the lowest set index, or
+-- WINDOW when none is set
+function first_around(bits : bitmap_t; start : advance_t) : advance_t;
+begin
+  for i : mark_t do
+    if i >= start & bits[i] then return i; end;
+  end;
+  for i : mark_t do
+    if bits[i] then return i; end;
+  end;
+  return WINDOW;
+end;
+
+procedure stage_w3(var stage : advanced_t; var output : stored_t; var result : result_t);
+var ended      : mark_t;
+    beyond     : count_t;
+    base_index : mark_t;
+    advance    : mark_t;
+    end_offset : mark_t;
+    passed     : boolean;
+    own        : 0..1;
+    kept_end   : mark_t;
+    kept       : count_t;
+    at_base    : boolean;
+    missing    : bitmap_t;
+    run_ends   : bitmap_t;
+    candidate  : advance_t;
+    bound      : advance_t;
+    found      : boolean;
+    sum        : count_t;
+    later      : count_t;
+begin
+  if stage.from_ahead then
+    assert writeback.valid & writeback.row = stage.row "distance 1 is not in the write-back register";
+    ended := writeback.state.reported;
+    beyond := writeback.state.beyond;
+  else
+    ended := stage.previous_end;
+    beyond := stage.previous_beyond;
+  end;
+
+  -- end passed by the advance, kept end and count beyond
+  base_index := stage.state.base % WINDOW;
+  advance := (base_index + WINDOW - stage.view_base) % WINDOW;
+  end_offset := (ended + WINDOW - stage.view_base) % WINDOW;
+  passed := stage.all_passed | end_offset < advance;
+  own := 0;
+  if stage.accepted & stage.offset >= end_offset then own := 1; end;
+  if passed then
+    kept_end := base_index;
+    kept := stage.state.count;
+    sum := (stage.state.count + base_index) % WINDOW;
+  else
+    kept_end := ended;
+    kept := (beyond + own) % WINDOW;
+    sum := (beyond + ended + own) % WINDOW;
+  end;
+  at_base := passed | ended = base_index;
+
+  -- candidate and the bound of its run, searched from the end as it was
+  for i : mark_t do
+    missing[i] := !stage.held[i];
+    run_ends[i] := stage.held[i] & !stage.held[(i + WINDOW - 1) % WINDOW];
+  end;
+  candidate := first_around(missing, ended);
+  bound := first_around(run_ends, ended + 1);
+  found := candidate < WINDOW & (candidate != base_index | at_base);
+
+  -- later count and the one compare with the threshold
+  if candidate < WINDOW then
+    later := (sum + WINDOW - candidate) % WINDOW;
+  else
+    later := sum;
+  end;
+
+  undefine result;
+  result.hole := stage.accepted & found & later >= threshold;
 
   undefine output;
   output.valid := true;
-  output.row := judged.packet.row;
-  output.state := state;
-  output.reported := result.hole;
+  output.row := stage.row;
+  output.state := stage.state;
+  if result.hole then
+    -- a search that finds nothing returns the top index
+    if bound = WINDOW then bound := WINDOW - 1; end;
+    result.hole_sequence := run_first(stage.state.base, candidate);
+    result.hole_later := later;
+    result.hole_bound := bound;
+    output.state.reported := bound;
+    output.state.beyond := later;
+  else
+    output.state.reported := kept_end;
+    output.state.beyond := kept;
+  end;
 end;
 
 -- ============================================================================
@@ -713,16 +806,31 @@ begin
   return (index + WINDOW - amount % WINDOW) % WINDOW;
 end;
 
+function rotated(marks : bitmap_t; amount : sequence_t) : bitmap_t;
+var result : bitmap_t;
+begin
+  for i : mark_t do
+    result[i] := marks[(i + amount) % WINDOW];
+  end;
+  return result;
+end;
+
 procedure shift_flow(var flow : flow_t; amount : sequence_t);
-var marks : array [mark_t] of boolean;
 begin
   if !isundefined(flow.empty) & !flow.empty then
     flow.base := shifted(flow.base, amount);
-    flow.reported := shifted_index(flow.reported, amount);
-    for i : mark_t do
-      marks[i] := flow.marks[(i + amount) % WINDOW];
+    if !isundefined(flow.reported) then
+      flow.reported := shifted_index(flow.reported, amount);
     end;
-    flow.marks := marks;
+    flow.marks := rotated(flow.marks, amount);
+  end;
+end;
+
+procedure shift_result(var result : result_t; amount : sequence_t);
+begin
+  if !isundefined(result.hole) & result.hole then
+    result.hole_sequence := shifted(result.hole_sequence, amount);
+    result.hole_bound := shifted_index(result.hole_bound, amount);
   end;
 end;
 
@@ -761,13 +869,20 @@ begin
     w1_stage.sequence := shifted(w1_stage.sequence, amount);
     shift_flow(w1_stage.view, amount);
     shift_flow(w1_stage.expected_state, amount);
-    if w1_stage.expected.hole then
-      w1_stage.expected.hole_sequence := shifted(w1_stage.expected.hole_sequence, amount);
-      w1_stage.expected.hole_bound := shifted_index(w1_stage.expected.hole_bound, amount);
-    end;
+    shift_result(w1_stage.expected, amount);
   end;
 
-  shift_stored(w2_output, row, amount);
+  if w2_output.valid & w2_output.row = row then
+    shift_flow(w2_output.state, amount);
+    w2_output.view_base := shifted_index(w2_output.view_base, amount);
+    w2_output.held := rotated(w2_output.held, amount);
+    if !w2_output.from_ahead then
+      w2_output.previous_end := shifted_index(w2_output.previous_end, amount);
+    end;
+    shift_result(w2_output.expected, amount);
+    w2_output.expected_end := shifted_index(w2_output.expected_end, amount);
+  end;
+
   shift_stored(writeback, row, amount);
   shift_stored(copy1, row, amount);
 
@@ -812,6 +927,14 @@ begin
   return judged;
 end;
 
+function idle_advanced() : advanced_t;
+var stage : advanced_t;
+begin
+  undefine stage;
+  stage.valid := false;
+  return stage;
+end;
+
 function idle_stored() : stored_t;
 var stored : stored_t;
 begin
@@ -844,20 +967,40 @@ begin
 end;
 
 procedure clock(incoming : packet_t; sequence : sequence_t; delay : delay_t; corrupt : boolean);
-var next_output  : stored_t;
-    next_judged  : judged_t;
-    next_preview : preview_t;
-    next_read    : read_t;
-    next_memory  : read_t;
-    result       : result_t;
-    row          : row_t;
-    lost         : boolean;
+var next_writeback : stored_t;
+    next_output    : advanced_t;
+    next_judged    : judged_t;
+    next_preview   : preview_t;
+    next_read      : read_t;
+    next_memory    : read_t;
+    result         : result_t;
+    row            : row_t;
+    lost           : boolean;
 begin
-  -- W2, checked against the sequential rules
+  -- W3, checked against the sequential rules
+  if w2_output.valid then
+    stage_w3(w2_output, next_writeback, result);
+    if !same_report(result, w2_output.expected)
+       | next_writeback.state.reported != w2_output.expected_end
+       | next_writeback.state.beyond != w2_output.expected_beyond then
+      mismatch.valid := true;
+      mismatch.row := w2_output.row;
+      mismatch.result := result;
+      mismatch.expected := w2_output.expected;
+      mismatch.state := next_writeback.state;
+      mismatch.expected_state := next_writeback.state;
+      mismatch.expected_state.reported := w2_output.expected_end;
+      mismatch.expected_state.beyond := w2_output.expected_beyond;
+    end;
+  else
+    next_writeback := idle_stored();
+  end;
+
+  -- W2, checked against the sequential rules, which pass the report on
   if w1_stage.packet.valid then
-    stage_w2(w1_stage, w2_output, next_output, result);
-    if !same_result(result, w1_stage.expected)
-       | !same_flow(next_output.state, w1_stage.expected_state, true) then
+    stage_w2(w1_stage, next_output, result);
+    if !same_verdict(result, w1_stage.expected)
+       | !same_flow(next_output.state, w1_stage.expected_state, true, false) then
       mismatch.valid := true;
       mismatch.row := w1_stage.packet.row;
       mismatch.result := result;
@@ -865,8 +1008,14 @@ begin
       mismatch.state := next_output.state;
       mismatch.expected_state := w1_stage.expected_state;
     end;
+    next_output.expected := w1_stage.expected;
+    undefine next_output.expected.kind;
+    undefine next_output.expected.released;
+    undefine next_output.expected.held;
+    next_output.expected_end := w1_stage.expected_state.reported;
+    next_output.expected_beyond := w1_stage.expected_state.beyond;
   else
-    next_output := idle_stored();
+    next_output := idle_advanced();
   end;
 
   -- W1, and the same packet through the sequential rules
@@ -934,19 +1083,19 @@ begin
 
   -- shift
   copy1 := writeback;
-  writeback := w2_output;
+  writeback := next_writeback;
   w2_output := next_output;
   w1_stage := next_judged;
   w0_stage := next_preview;
   read_stage := next_read;
   memory_stage := next_memory;
   steering := incoming;
-  undefine writeback.reported;
 
   -- forget the delayed copy unless the packet now in the read register
-  -- takes its preview from it, and the older base unless the next packet
-  -- judged is of the same row
-  if !(read_stage.packet.valid & read_stage.packet.nearest = NEAREST_COPY) then
+  -- takes its preview from it or the packet in W1 its reported end, and the
+  -- older base unless the next packet judged is of the same row
+  if !(read_stage.packet.valid & read_stage.packet.nearest = NEAREST_COPY)
+     & !(w1_stage.packet.valid & w1_stage.source = SOURCE_COPY) then
     copy1 := idle_stored();
   end;
   if !(last_sent.valid & w0_stage.packet.valid & w0_stage.packet.row = last_sent.row) then
@@ -982,7 +1131,7 @@ ruleset t : threshold_t do
     read_stage := idle_read();
     w0_stage := idle_preview();
     w1_stage := idle_judged();
-    w2_output := idle_stored();
+    w2_output := idle_advanced();
     writeback := idle_stored();
     copy1 := idle_stored();
 
@@ -1078,7 +1227,7 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "W2 result and state match the sequential rules"
+invariant "W2 and W3 results and states match the sequential rules"
   !mismatch.valid;
 
 invariant "a double error is seen by exactly the packet that finds the flow lost"
@@ -1090,7 +1239,7 @@ invariant "stored rows match the sequential state once drained"
    & !writeback.valid)
   -> forall r : row_t do
        memory_error[r] = reference_lost[r]
-       & (memory_error[r] | same_flow(memory[r], reference[r], false))
+       & (memory_error[r] | same_flow(memory[r], reference[r], false, true))
      end;
 
 invariant "count equals the marks set"
