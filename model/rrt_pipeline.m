@@ -638,7 +638,7 @@ begin
   output.view_base := judged.view.base % WINDOW;
   output.all_passed := (k = WINDOW);
 
-  -- held marks: the new bitmap with the indices passed by the advance set
+  -- held marks: the marks before the clearing, with the passed indices set
   for j : mark_t do
     index := (judged.view.base + j) % WINDOW;
     output.held[index] := state.marks[index] | j < k;
@@ -996,7 +996,7 @@ begin
     next_writeback := idle_stored();
   end;
 
-  -- W2, checked against the sequential rules, which pass the report on
+  -- W2, checked against the sequential rules
   if w1_stage.packet.valid then
     stage_w2(w1_stage, next_output, result);
     if !same_verdict(result, w1_stage.expected)
@@ -1008,6 +1008,8 @@ begin
       mismatch.state := next_output.state;
       mismatch.expected_state := w1_stage.expected_state;
     end;
+
+    -- expected report and fields for W3
     next_output.expected := w1_stage.expected;
     undefine next_output.expected.kind;
     undefine next_output.expected.released;
