@@ -465,6 +465,7 @@ CHECK_MAKE     := $(MAKE) $(foreach result,$(STAGE_RESULTS),-o $(BUILD_DIR)/$(re
 signoff: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final_shift.rpt
 	@rm -f $(SIGNOFF_FAILED)
 	$(CHECK_MAKE) -j 2 signoff_command own_checks
+	$(CHECK_MAKE) eco_signoff
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 	   echo "signoff: not passed:" $$(cat $(SIGNOFF_FAILED)) >&2; exit 1; \
 	 fi
@@ -472,13 +473,28 @@ signoff: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final_shift.rpt
 
 # The sign-off command and the own checks run side by side, each noting what
 # failed in the same file.
-.PHONY: signoff_command own_checks
+.PHONY: signoff_command own_checks eco_signoff
 
 signoff_command:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
 	  > $(LOG_DIR)/signoff.log 2>&1 || echo "signoff run" >> $(SIGNOFF_FAILED)
 	tail -1 $(LOG_DIR)/signoff.log
 	tail -1 $(LOG_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || echo "signoff verdict" >> $(SIGNOFF_FAILED)
+
+# The change order's level, after the frozen one: the ECO on the frozen
+# database, its own sign-off run, the comparison with the frozen die, pins
+# and macros, and the patched model tests
+SIGNOFF_ECO_OUT := $(BUILD_DIR)/signoff_eco
+
+eco_signoff:
+	$(CHECK_MAKE) eco || echo "eco" >> $(SIGNOFF_FAILED)
+	signoff run signoff/purchase_rrt_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	  > $(LOG_DIR)/signoff_eco.log 2>&1 || echo "signoff run eco" >> $(SIGNOFF_FAILED)
+	tail -1 $(LOG_DIR)/signoff_eco.log
+	tail -1 $(LOG_DIR)/signoff_eco.log | grep -q "^SIGNOFF PASS" || echo "signoff verdict eco" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) compare_frozen || echo "compare_frozen" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) compare_frozen_bad || echo "compare_frozen_bad" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) eco_model || echo "eco_model" >> $(SIGNOFF_FAILED)
 
 own_checks:
 	openroad -python -exit -no_init scripts/check_layout.py $(BUILD_DIR)/6_final.odb \

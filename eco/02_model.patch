@@ -1,30 +1,30 @@
 diff --git a/model/README.rst b/model/README.rst
-index 6491100..cf3369c 100644
+index 26a08b8..e664993 100644
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -165,8 +165,9 @@ from memory (32 s). Ending the first case's run at the registered end where
- the W2 search belongs, when the own mark fills the only missing number of the
- first run, passes. With a fixed threshold that packet never reports, because
- its own mark lies below the new candidate and leaves its later count
--unchanged, so neither this model nor the testbench can observe that branch
--until the threshold can be lowered.
-+unchanged, so this model cannot observe that branch. The bench run
-+``test=threshold`` reaches it with a packet that fills the only missing
-+number of its flow's first run just after the threshold is lowered to 1.
+@@ -204,8 +204,10 @@ mark, so that term of the held marks changes nothing. A report after an
+ end that the advance passed never occurs with a fixed threshold, because
+ the in-order packet's own mark lies below the new candidate and leaves its
+ later count unchanged. The later count formed for that case is therefore
+-checked only where it must stay below the threshold, and a lowered
+-threshold belongs to the change order.
++checked in this model only where it must stay below the threshold. The
++bench run ``test=threshold`` reaches it with a packet that fills the only
++missing number of its flow's first run just after the threshold is lowered
++to 1.
  
  The model leaves out the lanes, steering and collisions, the hole queue, its
  run entries and back-pressure, skew samples, single-bit errors and the check
-@@ -176,8 +177,11 @@ the bitmap over two macros, the bit-level form of the W0 tests (the base and
- cleared marks of the packet two ahead, predicted from its W1 register), the
- split of the search with and without the packet's own mark, the eight partial
- mark counts, a threshold that changes while packets are in flight, the
--initialization sweep and resets. The bench covers these, except the changing
--threshold, which belongs to the change order.
-+initialization sweep and resets. The bench covers these, and
-+``test=threshold`` the changing threshold, including packets one, two and
-+three cycles behind a same-flow report after the threshold is lowered.
-+Neither model has been run with a threshold written during traffic
-+(*Purchase-RRT reassembly tracker: interface*, section 6.5).
+@@ -216,8 +218,10 @@ over two macros, the bit-level form of the W0 tests (the base and cleared
+ marks of the packet two ahead, predicted from its W1 register), the eight
+ partial mark counts, the threshold of 3 of the RTL, a threshold that changes
+ while packets are in flight, the initialization sweep and resets. The bench
+-covers these, except the changing threshold, which belongs to the change
+-order.
++covers these, and ``test=threshold`` the changing threshold, including
++packets one, two and three cycles behind a same-flow report after the
++threshold is lowered. Neither model has been run with a threshold written
++during traffic (*Purchase-RRT reassembly tracker: interface*, section 6.5).
  
  3. Results
  ==========

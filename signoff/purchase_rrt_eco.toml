@@ -14,10 +14,10 @@ design  = "$build/eco/src/design.json"
 [vars]
 build = "build/purchase_rrt"
 
-# The ECO flow is not written yet. These are the names it is to write under
-# eco/: the patched RTL synthesized with the frozen settings, which equiv
-# proves the final netlist against, and the database and GDS after the ECO.
-# The rtl check proves the same netlist against the patched RTL itself.
+# make eco writes these under eco/: the patched RTL synthesized with the
+# frozen settings, which equiv proves the final netlist against, and the
+# database and GDS after the ECO. The rtl check proves the same netlist
+# against the patched RTL itself.
 [files]
 synth = "$build/eco/1_synth.v"
 odb   = "$build/eco/6_final.odb"
@@ -28,11 +28,12 @@ gds   = "$build/eco/6_final.gds"
 # -----------------------------------------------------------------------------
 
 # The ECO starts from the frozen design's final database, which make rebuilds
-# from the frozen sources. Only new and resized cells may differ. Logic,
-# netlist and clock tree cannot be kept, because the threshold register and
-# each report's path are new logic and new clock sinks. Any other start
-# cell that the ECO removes breaks placement, so it must be added to except
-# with its reason. Signals end at M7, so V7 to M9 hold the supply grid alone.
+# from the frozen sources. Only new cells may differ. Logic, netlist and clock
+# tree cannot be kept, because the threshold register and each report's path
+# are new logic and the register's flip-flops new clock sinks. The tie cells
+# that held the threshold and the paths stay in place, unconnected, so no
+# start cell is removed. Signals end at M7, so V7 to M9 hold the supply grid
+# alone.
 [frozen]
 start  = "$build/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -243,8 +244,9 @@ reason = "top bit of the path field; PATHS is 24, so path numbers stay below 32"
 
 # The ECO must fit the frozen outline. Cells and the 24 macros (6,742 um2)
 # over the core stay within 51%, the top of the band that the layout check
-# holds placement to around the specification's 48%. Run r10 gives 49.1%
-# (18,995.5 um2 of cells on 52,375.3 um2 of core).
+# holds placement to around the specification's 48%. The renewed frozen RTL
+# already places at 53.6% (run r16), so this goal stands open with the frozen
+# design's layout_utilization row.
 [[goal]]
 figure = "eco_utilization_pct"
 value  = "100 * (cell_area_um2 + 6742) / core_area_um2"
