@@ -1869,6 +1869,88 @@ def hole_full_window_cases(run: Run, fresh: FlowPicker) -> None:
 
 
 # =============================================================================
+# Hole cases: search from a reported end that the advance did not pass
+# =============================================================================
+
+def hole_wrap_cases(run: Run, fresh: FlowPicker) -> None:
+
+    def fill(flow: int, seqs, label: str) -> None:
+        result = run.segment([[packet(flow, seq, 0) for seq in seqs], []], label)
+        assert not reports(result), (label, reports(result))
+        run.wait(ARRIVAL_SETTLE)
+
+    def pair_reported(flow: int, last: int = 1127) -> None:
+        arrivals(run, flow, [(999, []), (1002, []), (1003, []), (1004, [1000, 1001])], "1000 and 1001 lost")
+        fill(flow, range(1005, last + 1), f"1005 to {last}")
+
+    def advance_of_ten(flow: int) -> None:
+        arrivals(run, flow, [(999, []), (1001, []), (1002, []), (1003, [1000])], "1000 lost")
+        fill(flow, range(1004, 1010), "1004 to 1009")
+        arrivals(run, flow, [(1011, []), (1012, []), (1013, [1010])], "1010 lost")
+        fill(flow, range(1014, 1128), "1014 to 1127")
+
+    control = [(1129, []), (1130, []), (1131, [1128])]
+
+    # The retransmitted base advances by one and leaves the reported end
+    # above the new base. The index that the advance passed lies at the far
+    # edge, so a search that takes it as set and wraps to the new base would
+    # report 1001 again with a later count of 127.
+    flow = fresh(0)
+    pair_reported(flow)
+    arrivals(run, flow, [(1000, []), (1001, [])] + control, "1000, then reported 1001")
+
+    # the same with an advance of ten, which would report 1010 again
+    flow = fresh(1)
+    advance_of_ten(flow)
+    arrivals(run, flow, [(1000, []), (1010, [])] + control, "1000 advances ten, then reported 1010")
+
+    # The base arrival with another packet of the flow one cycle later: the
+    # reported hole, a number beyond the older base's window, or the far
+    # edge number left missing for it
+    flow = fresh(2)
+    pair_reported(flow)
+    pinned(run, fresh, flow, [(0, 1000, []), (1, 1001, [])], "1000, then reported 1001 one cycle later")
+    arrivals(run, flow, control, "after the advance over the window")
+
+    flow = fresh(3)
+    pair_reported(flow)
+    pinned(run, fresh, flow, [(0, 1000, []), (1, 1128, [])], "1000, then 1128 one cycle later")
+    arrivals(run, flow, [(1128, []), (1001, [])], "1128 and reported 1001")
+
+    flow = fresh(4)
+    pair_reported(flow, last=1126)
+    pinned(run, fresh, flow, [(0, 1000, []), (1, 1127, [])], "1000, then 1127 one cycle later")
+    arrivals(run, flow, [(1001, [])], "reported 1001")
+
+    flow = fresh(5)
+    advance_of_ten(flow)
+    pinned(run, fresh, flow, [(0, 1000, []), (1, 1010, [])], "1000, then reported 1010 one cycle later")
+    arrivals(run, flow, control, "after the advance over the window")
+
+    # A base arrival that advances one below a missing number which has two
+    # later arrivals. The next arrival reports 101 once, and never 228 at the
+    # passed index.
+    flow = fresh(6)
+    arrivals(run, flow, [(99, []), (102, []), (103, []), (100, []), (104, [101])], "100 with 102 and 103 held")
+
+    flow = fresh(7)
+    arrivals(run, flow, [(99, []), (102, []), (103, [])], "102 and 103 held")
+    pinned(run, fresh, flow, [(0, 100, []), (1, 104, [101])], "100, then 104 one cycle later reports 101")
+
+    # An advance of 60 and one of 68, one and seven cycles apart, pass every
+    # index between them after 1000 and 1060 were reported.
+    for distance in (1, 7):
+        flow = fresh(distance)
+        arrivals(run, flow, [(999, []), (1001, []), (1002, []), (1003, [1000])], "1000 lost")
+        fill(flow, list(range(1004, 1060)) + [1061, 1062], "1004 to 1062 without 1060")
+        arrivals(run, flow, [(1063, [1060])], "1060 lost")
+        fill(flow, range(1064, 1128), "1064 to 1127")
+        pinned(run, fresh, flow, [(0, 1000, []), (distance, 1060, [])],
+               f"1000, then 1060 at distance {distance}")
+        arrivals(run, flow, control, "after the advance over the window")
+
+
+# =============================================================================
 # Run 12: every hole reported
 # =============================================================================
 #
@@ -1887,6 +1969,7 @@ def run_holes() -> Run:
     hole_double_error_cases(run, fresh)
     hole_line_rate_cases(run, fresh)
     hole_full_window_cases(run, fresh)
+    hole_wrap_cases(run, fresh)
     run.read_counters()
     run.end()
     return run
