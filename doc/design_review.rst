@@ -318,3 +318,40 @@ Every hole report of the change order's bench runs is checked with its path.
 its own path, so a report that names the wrong packet, or a run whose reports
 differ in path, fails. V3 (timing of the hole search) and V7 (a queue entry
 bit for the path) are left to the change order's RTL and its placed timing.
+
+7. Review of the W3 hole search
+===============================
+
+The bank pipeline was reworked a second time before the renewed freeze, to
+meet the period: the hole search moved to a W3 stage and W1 and W2 keep a
+single compare of the later count (plan, section 5.2). The reworked plan
+and specification were read by a reviewer who had no part in either rework
+and was given the requirements, the specification, the plan and this table.
+The reviewer checked outcomes with the reference model and read no RTL. Its
+findings are listed in the following table, with the bench cases that were
+then run on the frozen RTL.
+
+=====  ========  ======================================================  ======================================================  ================================================================
+Id     Severity  Failing case                                            Fix                                                     Cover
+=====  ========  ======================================================  ======================================================  ================================================================
+P1     serious   Threshold 3, base 1000 with 1000 and 1001 lost, 1004    None needed in the RTL, which reports nothing in every  passed: ``test=holes`` (the case, the advance of 10, each with
+                 reports them, 1005 to 1127 arrive, then the resent      variant. The plan's text of the search gave no rule     a same-flow packet one cycle behind, and 99, 102, 103, 100, 104,
+                 1000: by the plan's words the search wraps to the new   for a search that wraps to the new base, so that text   which must report 101 once); the change order's copy runs the
+                 base and 1001 is reported again with later count 127.   is the fault.                                           same cases at thresholds 1 and 15
+P2     minor     Advance of 128 after a report: every index is passed,   As P1: the RTL reports nothing.                         passed: ``test=holes`` (advances of 60 and 68 one and seven
+                 and a search without a hit has no stated result.                                                                cycles apart, and the advance over the whole window)
+P3     minor     Threshold 15 lowered to 1, then 107 and 108 one cycle   The change order's specification drops the exception    passed: the change order's ``test=threshold`` (row V2 of
+                 apart: the change order's section 6.5 still kept the    (section 6 of this table, row V2).                      section 6)
+                 exception of the older pipeline.
+P4     minor     The plan does not say where the report's path comes     The change order takes each bank's sample path          the change order's ``test=holes`` at thresholds 1 and 15 and
+                 from, so the change order could need 288 more           register, which holds the path of the packet in the     ``test=threshold``, which check the path of every report
+                 flip-flops.                                             write-back stage for the skew unit, so it adds no
+                                                                         flip-flop in the banks.
+=====  ========  ======================================================  ======================================================  ================================================================
+
+The reviewer also counted about 29 gate levels in the W3 loop against about
+790 ps usable at SS, and noted that the plan itemizes 2,042 of the 2,884
+flip-flops that the rework added. The pipeline model, extended to the W3
+stage register for register, found no counterexample (1,388,432 states,
+190 s), and each of eleven one-line faults in its W3 search or forwarding
+made it fail.
