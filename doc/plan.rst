@@ -777,3 +777,52 @@ an RTL change needs a reason from a report, a review finding or a failing
 test, and it is made with the same bench, model and review steps as before
 the freeze. The change order is applied to the frozen database as
 an ECO, with its RTL change kept apart as a patch.
+
+11. Change order ECO
+====================
+
+The change order is applied to the frozen final database by ``make eco``,
+which synthesizes the patched RTL with the frozen settings for the
+equivalence check and then edits, places and routes on the frozen layout.
+The RTL patch replaces the threshold's tie cells in the register block by a
+4-bit register with reset value 3, written through the kept strobe and data
+nets, and connects each bank's report path to its sample path register.
+That register holds the path of the packet in the write-back stage for the
+skew unit, which is the stage whose hole search reports, so the banks gain
+no flip-flop.
+
+Placement gave every tie load a tie cell of its own under a new name, so the
+ECO script traces each load pin back to its tie through the frozen
+synthesized netlist. A load whose like pins setup repair swapped (the inputs
+of a majority gate) is taken from the other tie-driven pin of the same cell.
+The cells that the ECO adds are listed in the following table.
+
+==========================================  ======================  =====
+Function                                    Cells                   Count
+==========================================  ======================  =====
+Threshold register                          DFFHQNx1                4
+Next state (reset 3, write, hold)           AO22x1, OR2x2, AND2x2   8
+Write and reset inversions                  INVx1                   2
+Read-back and feedback                      INVx1                   4
+Threshold to the eight banks                INVx4                   4
+Write enable of ``HOLE_THRESHOLD``          TIEHIx1                 1
+Report path, six bits in each bank          INVx2                   48
+==========================================  ======================  =====
+
+The 121 tie cells that drove these loads stay in place unconnected, so that
+no frozen cell moves or goes. Each new cell starts at the middle of the pins
+that it connects, and the legalizer places it in the nearest free sites with
+every frozen cell locked after the fill cells are removed. The resizer is
+not used, because every load of a new net is a frozen cell that it must not
+touch, so the drivers are sized by hand. The threshold drives compares in
+the W3 loop of every bank, which it did not time as a tie. In a trial on the
+clock tree database of the renewed freeze, with the placement estimate, the
+worst path from the threshold register had 11 ps of slack through an INVx1
+at 478 ps of slew, which the INVx4 replaces.
+
+The nets whose pins changed, and those of the new cells, lose their wires
+and are routed by the incremental global route and a detailed route in a
+session of its own, restarted as the frozen repair stage is on
+``DRT-1231``. Fill, extraction, timing, IR and the GDS come from the frozen
+stage scripts. ``make compare_frozen`` holds the result to the frozen die,
+pins and macros.

@@ -6,8 +6,7 @@
 # Environment: IN_DB, IN_SPEF, FROZEN_NETLIST, ECO_NETLIST, OUT_DB,
 # REPORT_DIR, SDC_FUNC, LIB_SLOW, LIB_FAST, PLATFORM_DIR,
 # MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, MIN_CLOCK_ROUTING_LAYER,
-# ROUTE_LAYER_ADJUSTMENTS, REPAIR_SLEW_MARGIN, REPAIR_CAP_MARGIN,
-# REPAIR_SETUP_MARGIN_PS, REPAIR_TNS, HOLD_MARGIN_PS
+# ROUTE_LAYER_ADJUSTMENTS
 
 import os
 import re
@@ -257,10 +256,14 @@ def find_inst(name):
     return inst
 
 
+added_nets = []
+
+
 def new_net(name):
     net = odb.dbNet_create(block, escaped(name))
     if net is None:
         fail(f"net {name} already exists")
+    added_nets.append(net)
     return net
 
 
@@ -326,9 +329,11 @@ for bit in range(4):
     value = new_net(f"u_registers.threshold[{bit}]")
     kept = new_net(f"u_registers.threshold_kept[{bit}]")
     next_value = new_net(f"u_registers.threshold_next[{bit}]")
+    value_banks = new_net(f"u_registers.threshold_banks[{bit}]")
     add_cell("DFFHQNx1_ASAP7_75t_L", register_names[bit],
              {"CLK": clock_net, "D": next_value, "QN": value_n})
     add_cell("INVx1_ASAP7_75t_L", f"eco_threshold_value[{bit}]", {"A": value_n, "Y": value})
+    add_cell("INVx4_ASAP7_75t_L", f"eco_threshold_bank[{bit}]", {"A": value_n, "Y": value_banks})
     add_cell("AO22x1_ASAP7_75t_L", f"eco_threshold_kept[{bit}]",
              {"A1": write, "A2": write_data[bit], "B1": write_n, "B2": value, "Y": kept})
     if reset_value >> bit & 1:
@@ -337,12 +342,13 @@ for bit in range(4):
     else:
         add_cell("AND2x2_ASAP7_75t_L", f"eco_threshold_next[{bit}]",
                  {"A": reset_n, "B": kept, "Y": next_value})
-    threshold.append(value)
+    threshold.append((value, value_banks))
 
-# The banks' compares and the read-back take the register
+# The banks' compares take the register through a strong inverter, since
+# the tie loads spread over the die, and the read-back through a small one
 for bit in range(4):
-    move_loads(signal_loads[("threshold", bit)], threshold[bit])
-    move_loads(signal_loads[("read", bit)], threshold[bit])
+    move_loads(signal_loads[("threshold", bit)], threshold[bit][1])
+    move_loads(signal_loads[("read", bit)], threshold[bit][0])
 
 # The register is always writable, and the decode refuses a write of 0
 writable = new_net("u_registers.threshold_writable")
@@ -354,7 +360,7 @@ for bank in range(8):
     for bit in range(6):
         sample = find_inst(f"g_bank[{bank}].u_bank.sample_path[{bit}]$_DFF_P_")
         path = new_net(f"g_bank[{bank}].u_bank.hole_path[{bit}]")
-        add_cell("INVx1_ASAP7_75t_L", f"g_bank[{bank}].eco_hole_path[{bit}]",
+        add_cell("INVx2_ASAP7_75t_L", f"g_bank[{bank}].eco_hole_path[{bit}]",
                  {"A": sample.findITerm("QN").getNet(), "Y": path})
         move_loads(signal_loads[("path", bank, bit)], path)
 
@@ -406,44 +412,31 @@ for inst in locked_insts:
     inst.setPlacementStatus("PLACED")
 
 # ============================================================================
-# Slew, capacitance, setup and hold
+# Timing of the new nets
 # ============================================================================
+#
+# The resizer cannot buffer a net whose loads it must not touch, and every
+# load of a new net is a frozen cell, so the new drivers are sized by hand
+# and their paths are reported here. The frozen design's own paths keep the
+# extracted parasitics and are left as they are.
 
+tcl("global_connect")
+tcl("check_placement -verbose")
 tcl("read_extracted_parasitics")
 figures_edited = figures()
 
-# Repair may add cells on the new nets only, so no frozen cell is resized,
-# moved or removed. The flag is set only now, because the database refuses
-# to disconnect a pin of such a cell.
-frozen_insts = [inst for inst in block.getInsts() if inst.getName() in placed_before]
-for inst in frozen_insts:
-    inst.setDoNotTouch(True)
-
-tcl(f"repair_design -slew_margin {environment['REPAIR_SLEW_MARGIN']} "
-    f"-cap_margin {environment['REPAIR_CAP_MARGIN']}")
-tcl(f"repair_timing -setup -setup_margin {environment['REPAIR_SETUP_MARGIN_PS']} "
-    f"-repair_tns {environment['REPAIR_TNS']}")
-tcl(f"repair_timing -hold -hold_margin {environment['HOLD_MARGIN_PS']}")
-
-# Cells that repair added or resized are legalized the same way
-changed_insts = []
-locked_insts = []
-for inst in block.getInsts():
-    before = placed_before.get(inst.getName())
-    if before is None or inst.getMaster().getName() != before[0]:
-        changed_insts.append(inst)
-    elif inst.getPlacementStatus() == "PLACED":
-        inst.setPlacementStatus("LOCKED")
-        locked_insts.append(inst)
-tcl("detailed_placement")
-for inst in locked_insts:
-    inst.setPlacementStatus("PLACED")
-for inst in frozen_insts:
-    inst.setDoNotTouch(False)
-tcl("check_placement -verbose")
-tcl("global_connect")
-tcl("read_extracted_parasitics")
-figures_repaired = figures()
+# A database name holds its brackets escaped, which a pattern of get_nets
+# cannot match, so each escaped bracket is matched by two wildcards
+new_nets = " ".join("{" + net.getName().replace("\\[", "??").replace("\\]", "??") + "}"
+                    for net in added_nets)
+timing_report = f"{report_dir}/eco_timing.rpt"
+tcl(f"report_checks -path_delay max -scenes ss -through [get_nets [list {new_nets}]] "
+    f"-group_path_count 10 -endpoint_path_count 1 -format end > {timing_report}")
+tcl(f"report_checks -path_delay min -scenes ff -through [get_nets [list {new_nets}]] "
+    f"-group_path_count 10 -endpoint_path_count 1 -format end >> {timing_report}")
+tcl(f"report_checks -path_delay max -scenes ss -through [get_nets [list {new_nets}]] "
+    f"-fields {{slew cap fanout}} -digits 1 >> {timing_report}")
+tcl(f"report_check_types -max_slew -max_capacitance -violators >> {timing_report}")
 
 # ============================================================================
 # Incremental routing
@@ -482,12 +475,11 @@ design.writeDb(environment["OUT_DB"])
 moved = [name for name, (master, location, status) in placed_before.items()
          if (inst := block.findInst(name)) is None or inst.getLocation() != location]
 with open(f"{report_dir}/eco.rpt", "w") as report:
-    report.write(f"{'figure':<24} {'frozen':>16} {'edited':>16} {'repaired':>16}\n")
+    report.write(f"{'figure':<24} {'frozen':>16} {'edited':>16}\n")
     for name, value in figures_before.items():
-        report.write(f"{name:<24} {value:>16} {figures_edited[name]:>16} {figures_repaired[name]:>16}\n")
+        report.write(f"{name:<24} {value:>16} {figures_edited[name]:>16}\n")
     report.write("\n")
     report.write(f"{'cells_added':<24} {len(added_insts)}\n")
-    report.write(f"{'cells_changed':<24} {len(changed_insts)}\n")
     report.write(f"{'frozen_cells_moved':<24} {len(moved)}\n")
     report.write(f"{'spare_tie_cells':<24} {len(spare_ties)}\n")
     report.write(f"{'tie_loads_on_swapped_pins':<24} {swapped_pins}\n")
