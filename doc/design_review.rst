@@ -334,10 +334,10 @@ then run on the frozen RTL.
 =====  ========  ======================================================  ======================================================  ================================================================
 Id     Severity  Failing case                                            Fix                                                     Cover
 =====  ========  ======================================================  ======================================================  ================================================================
-P1     serious   Threshold 3, base 1000 with 1000 and 1001 lost, 1004    None needed in the RTL, which reports nothing in every  passed: ``test=holes`` (the case, the advance of 10, each with
-                 reports them, 1005 to 1127 arrive, then the resent      variant. The plan's text of the search gave no rule     a same-flow packet one cycle behind, and 99, 102, 103, 100, 104,
-                 1000: by the plan's words the search wraps to the new   for a search that wraps to the new base, so that text   which must report 101 once); the change order's copy runs the
-                 base and 1001 is reported again with later count 127.   is the fault.                                           same cases at thresholds 1 and 15
+P1     serious   Threshold 3, base 1000 with 1000 and 1001 lost, 1004    The RTL already refuses a candidate at the new base     passed: ``test=holes`` (the case, the advance of 10, each with
+                 reports them, 1005 to 1127 arrive, then the resent      when the end was not passed and does not lie there.     a same-flow packet one cycle behind, and 99, 102, 103, 100, 104,
+                 1000: by the plan's words the search wraps to the new   The plan's step 3 of section 5.2 now states that rule.  which must report 101 once); the change order's copy runs the
+                 base and 1001 is reported again with later count 127.                                                           same cases at thresholds 1 and 15 (passed, 12 runs)
 P2     minor     Advance of 128 after a report: every index is passed,   As P1: the RTL reports nothing.                         passed: ``test=holes`` (advances of 60 and 68 one and seven
                  and a search without a hit has no stated result.                                                                cycles apart, and the advance over the whole window)
 P3     minor     Threshold 15 lowered to 1, then 107 and 108 one cycle   The change order's specification drops the exception    passed: the change order's ``test=threshold`` (row V2 of

@@ -338,9 +338,13 @@ changes the pin table of section 2. Such a move must be made in the frozen
 design before the change order starts from it, since the ECO keeps every
 pin.
 
-The change order is not yet built. Its sign-off configuration is
-``signoff/purchase_rrt_eco.toml``, and ``make compare_frozen`` holds its
-database to the frozen die, pins and macros. The hand-off views were last
+The change order is built by ``make eco`` as an ECO on the frozen final
+database (*Purchase-RRT reassembly tracker: plan*, section 11). Its sign-off
+configuration is ``signoff/purchase_rrt_eco.toml``, and ``make
+compare_frozen`` holds its database to the frozen die, pins and macros. The
+ECO has so far run only as a trial on the clock tree database of the
+renewed freeze (run r18), because no routed database of that freeze exists
+yet, so the ECO database and its views have not been built. The hand-off views were last
 built from a final database in run r10 (commit a9cae2d). Run r13v wrote the
 timing models, netlist and ``func`` constraints from r13's routed database
 only, as that flow has no final database yet.

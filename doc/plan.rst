@@ -289,7 +289,10 @@ works as follows:
    no run has a later arrival.
 3. The later count is formed from *e* + *q*, taken for both outcomes of the
    passed test, less *c*. When no clear index lies at or above *e* the
-   search meets the new base and nothing is reported.
+   search meets the new base. If *e* was not passed and does not lie at the
+   new base, that candidate is no hole of the run search, and nothing is
+   reported. A 7-bit equality of *c* with the new base index, beside the
+   subtraction, decides it.
 
 After a report the reported end is the bound and the count beyond the later
 count. Otherwise both keep the values of step 1. The W3 register holds the
