@@ -316,8 +316,8 @@ for net in [write, reset, *write_data]:
     if not [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]:
         fail(f"net {net.getName()} has no driver")
 
-write_n = new_net("u_registers.threshold_write_n")
-reset_n = new_net("u_registers.threshold_reset_n")
+write_n = new_net("eco_threshold_write_n")
+reset_n = new_net("eco_threshold_reset_n")
 add_cell("INVx1_ASAP7_75t_L", "eco_threshold_write_n", {"A": write, "Y": write_n})
 add_cell("INVx1_ASAP7_75t_L", "eco_threshold_reset_n", {"A": reset, "Y": reset_n})
 
@@ -325,22 +325,22 @@ add_cell("INVx1_ASAP7_75t_L", "eco_threshold_reset_n", {"A": reset, "Y": reset_n
 reset_value = 3
 threshold = []
 for bit in range(4):
-    value_n = new_net(f"u_registers.threshold_n[{bit}]")
-    value = new_net(f"u_registers.threshold[{bit}]")
-    kept = new_net(f"u_registers.threshold_kept[{bit}]")
-    next_value = new_net(f"u_registers.threshold_next[{bit}]")
-    value_banks = new_net(f"u_registers.threshold_banks[{bit}]")
+    value_n = new_net(f"eco_threshold_n_{bit}")
+    value = new_net(f"eco_threshold_{bit}")
+    kept = new_net(f"eco_threshold_kept_{bit}")
+    next_value = new_net(f"eco_threshold_next_{bit}")
+    value_banks = new_net(f"eco_threshold_banks_{bit}")
     add_cell("DFFHQNx1_ASAP7_75t_L", register_names[bit],
              {"CLK": clock_net, "D": next_value, "QN": value_n})
-    add_cell("INVx1_ASAP7_75t_L", f"eco_threshold_value[{bit}]", {"A": value_n, "Y": value})
-    add_cell("INVx4_ASAP7_75t_L", f"eco_threshold_bank[{bit}]", {"A": value_n, "Y": value_banks})
-    add_cell("AO22x1_ASAP7_75t_L", f"eco_threshold_kept[{bit}]",
+    add_cell("INVx1_ASAP7_75t_L", f"eco_threshold_value_{bit}", {"A": value_n, "Y": value})
+    add_cell("INVx4_ASAP7_75t_L", f"eco_threshold_banks_{bit}", {"A": value_n, "Y": value_banks})
+    add_cell("AO22x1_ASAP7_75t_L", f"eco_threshold_kept_{bit}",
              {"A1": write, "A2": write_data[bit], "B1": write_n, "B2": value, "Y": kept})
     if reset_value >> bit & 1:
-        add_cell("OR2x2_ASAP7_75t_L", f"eco_threshold_next[{bit}]",
+        add_cell("OR2x2_ASAP7_75t_L", f"eco_threshold_next_{bit}",
                  {"A": reset, "B": kept, "Y": next_value})
     else:
-        add_cell("AND2x2_ASAP7_75t_L", f"eco_threshold_next[{bit}]",
+        add_cell("AND2x2_ASAP7_75t_L", f"eco_threshold_next_{bit}",
                  {"A": reset_n, "B": kept, "Y": next_value})
     threshold.append((value, value_banks))
 
@@ -350,8 +350,27 @@ for bit in range(4):
     move_loads(signal_loads[("threshold", bit)], threshold[bit][1])
     move_loads(signal_loads[("read", bit)], threshold[bit][0])
 
+# Synthesis fanned the tied threshold out through small inverters and
+# buffers that were never timed, and one INVx1 drove 45 fF at 569 ps of slew
+# in the trial on the tree database. Each such stage now drives its loads
+# through a strong buffer beside it.
+fanout_stages = 0
+for bit in range(4):
+    for iterm in signal_loads[("threshold", bit)]:
+        inst = iterm.getInst()
+        if not re.match(r"(INV|BUF)", inst.getMaster().getName()):
+            continue
+        output = next(other for other in inst.getITerms() if other.isOutputSignal())
+        stage_net = output.getNet()
+        loads = [other for other in stage_net.getITerms() if not other.isOutputSignal()]
+        buffered = new_net(f"eco_threshold_fanout_{fanout_stages}")
+        move_loads(loads, buffered)
+        add_cell("BUFx6f_ASAP7_75t_L", f"eco_threshold_fanout_{fanout_stages}",
+                 {"A": stage_net, "Y": buffered})
+        fanout_stages += 1
+
 # The register is always writable, and the decode refuses a write of 0
-writable = new_net("u_registers.threshold_writable")
+writable = new_net("eco_threshold_writable")
 add_cell("TIEHIx1_ASAP7_75t_L", "eco_threshold_writable", {"H": writable})
 move_loads(signal_loads[("writable", 0)], writable)
 
@@ -359,8 +378,8 @@ move_loads(signal_loads[("writable", 0)], writable)
 for bank in range(8):
     for bit in range(6):
         sample = find_inst(f"g_bank[{bank}].u_bank.sample_path[{bit}]$_DFF_P_")
-        path = new_net(f"g_bank[{bank}].u_bank.hole_path[{bit}]")
-        add_cell("INVx2_ASAP7_75t_L", f"g_bank[{bank}].eco_hole_path[{bit}]",
+        path = new_net(f"eco_bank{bank}_hole_path_{bit}")
+        add_cell("INVx2_ASAP7_75t_L", f"eco_bank{bank}_hole_path_{bit}",
                  {"A": sample.findITerm("QN").getNet(), "Y": path})
         move_loads(signal_loads[("path", bank, bit)], path)
 
@@ -425,10 +444,8 @@ tcl("check_placement -verbose")
 tcl("read_extracted_parasitics")
 figures_edited = figures()
 
-# A database name holds its brackets escaped, which a pattern of get_nets
-# cannot match, so each escaped bracket is matched by two wildcards
-new_nets = " ".join("{" + net.getName().replace("\\[", "??").replace("\\]", "??") + "}"
-                    for net in added_nets)
+# New nets are named without brackets, so that a pattern finds them
+new_nets = " ".join(net.getName() for net in added_nets)
 timing_report = f"{report_dir}/eco_timing.rpt"
 tcl(f"report_checks -path_delay max -scenes ss -through [get_nets [list {new_nets}]] "
     f"-group_path_count 10 -endpoint_path_count 1 -format end > {timing_report}")
@@ -437,6 +454,9 @@ tcl(f"report_checks -path_delay min -scenes ff -through [get_nets [list {new_net
 tcl(f"report_checks -path_delay max -scenes ss -through [get_nets [list {new_nets}]] "
     f"-fields {{slew cap fanout}} -digits 1 >> {timing_report}")
 tcl(f"report_check_types -max_slew -max_capacitance -violators >> {timing_report}")
+tcl(f"report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 "
+    f"-format end >> {timing_report}")
+tcl(f"report_checks -path_delay max -scenes ss -fields {{slew cap fanout}} -digits 1 >> {timing_report}")
 
 # ============================================================================
 # Incremental routing
@@ -483,6 +503,7 @@ with open(f"{report_dir}/eco.rpt", "w") as report:
     report.write(f"{'frozen_cells_moved':<24} {len(moved)}\n")
     report.write(f"{'spare_tie_cells':<24} {len(spare_ties)}\n")
     report.write(f"{'tie_loads_on_swapped_pins':<24} {swapped_pins}\n")
+    report.write(f"{'threshold_fanout_buffers':<24} {fanout_stages}\n")
     report.write(f"{'nets_rerouted':<24} {len(reroute_nets)}\n")
     report.write(f"{'global_route':<24} {global_seconds:.1f} s\n")
     report.write(f"{'eco_stage':<24} {time.time() - start_time:.1f} s\n")
