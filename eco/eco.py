@@ -445,6 +445,18 @@ tcl("read_extracted_parasitics")
 figures_edited = figures()
 
 # New nets are named without brackets, so that a pattern finds them
+# The frozen design timed the compares of every bank against tie cells,
+# whose constants disable arcs that a register now drives, and the W3 loop
+# lost up to 33 ps in the trial. A cell of another threshold voltage has
+# the same layout and pins, so setup is repaired by such swaps alone, and
+# no frozen cell moves and no routed net changes.
+tcl("repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose")
+tcl("read_extracted_parasitics")
+figures_swapped = figures()
+swapped_cells = sum(1 for inst in block.getInsts()
+                    if inst.getName() in placed_before
+                    and inst.getMaster().getName() != placed_before[inst.getName()][0])
+
 new_nets = " ".join(net.getName() for net in added_nets)
 timing_report = f"{report_dir}/eco_timing.rpt"
 tcl(f"report_checks -path_delay max -scenes ss -through [get_nets [list {new_nets}]] "
@@ -495,15 +507,16 @@ design.writeDb(environment["OUT_DB"])
 moved = [name for name, (master, location, status) in placed_before.items()
          if (inst := block.findInst(name)) is None or inst.getLocation() != location]
 with open(f"{report_dir}/eco.rpt", "w") as report:
-    report.write(f"{'figure':<24} {'frozen':>16} {'edited':>16}\n")
+    report.write(f"{'figure':<24} {'frozen':>16} {'edited':>16} {'swapped':>16}\n")
     for name, value in figures_before.items():
-        report.write(f"{name:<24} {value:>16} {figures_edited[name]:>16}\n")
+        report.write(f"{name:<24} {value:>16} {figures_edited[name]:>16} {figures_swapped[name]:>16}\n")
     report.write("\n")
     report.write(f"{'cells_added':<24} {len(added_insts)}\n")
     report.write(f"{'frozen_cells_moved':<24} {len(moved)}\n")
     report.write(f"{'spare_tie_cells':<24} {len(spare_ties)}\n")
     report.write(f"{'tie_loads_on_swapped_pins':<24} {swapped_pins}\n")
     report.write(f"{'threshold_fanout_buffers':<24} {fanout_stages}\n")
+    report.write(f"{'frozen_cells_swapped':<24} {swapped_cells}\n")
     report.write(f"{'nets_rerouted':<24} {len(reroute_nets)}\n")
     report.write(f"{'global_route':<24} {global_seconds:.1f} s\n")
     report.write(f"{'eco_stage':<24} {time.time() - start_time:.1f} s\n")
