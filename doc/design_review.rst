@@ -178,12 +178,14 @@ Case                        Worked through                                      
 A at distance 1             During B's W1, A is in W2 and its W1 register holds its view. B takes that view      pipeline model, ``test=streams``
                             when A is the only same-row packet at distance 1 to 5, else the W2 output or its
                             preview, and merges A's mark, count increment, head and delay. W0 tested B against
-                            the base of A's view, so the far edge is the older base. B's W2 repeats A's advance
-                            and takes reported from A's W2 output. Results equal the sequential rules.
+                            the base of A's view, so the far edge is the older base. B's W2 repeats A's advance,
+                            and B's W3 takes A's reported end and count beyond from the write-back register.
+                            Results equal the sequential rules.
 A at distance 2             During B's W0, A is in its W1 register, from which W0 forms the base that A will     pipeline model, ``test=streams``
                             leave W2 with and the marks that it will clear. During B's W1, A's W2 output holds
                             the same whole state, which B selects. A packet between them is merged at its
-                            offset from A's new base.
+                            offset from A's new base. B's W2 takes A's reported end and count beyond from the
+                            write-back register, and at distance 3 from its delayed copy.
 A at distance 3, 4 or 5     During B's W0, A's whole state is in the W2 output, the write-back register or the   pipeline model, ``test=streams``
                             delayed copy, loaded at *m* + 2 in each case. The nearest tag selects the newest.
 A at distance 6             A's write lands at *m* + 1, the edge of B's read. The macros return the old word,    pipeline model, ``test=streams``

@@ -138,9 +138,7 @@ Open:
   structure and would have made the change order a redesign, so it was not
   taken (run r16).
 - Left from the reviews and the pipeline model: the plan itemizes 2,042 of
-  the 2,884 flip-flops that the every-hole rework added; review row C15
-  and the distance-1 row of the forwarding table still name the reported
-  flag from the W2 output, which the W3 search replaced; a comment in the
+  the 2,884 flip-flops that the every-hole rework added; a comment in the
   window unit's W1 names a registered count-beyond increment that no
   longer exists, and the held marks' term for passed indices appears
   redundant (the pipeline model passes without it). The change order's
