@@ -475,7 +475,14 @@ tcl(f"report_checks -path_delay max -scenes ss -fields {{slew cap fanout}} -digi
 # ============================================================================
 #
 # A net is routed again when its pins changed or a cell on it was added,
-# resized or moved.
+# moved or given another footprint. A threshold voltage swap keeps the
+# layout and pins of its cell, so its nets keep their wires.
+
+
+def footprint(master_name):
+    """Cell name without its threshold voltage"""
+    return re.sub(r"_ASAP7_75t_(R|L|SL)$", "", master_name)
+
 
 reroute_nets = {}
 for net in block.getNets():
@@ -485,7 +492,8 @@ for net in block.getNets():
         reroute_nets[net.getName()] = net
 for inst in block.getInsts():
     before = placed_before.get(inst.getName())
-    if before is None or before[0] != inst.getMaster().getName() or before[1] != inst.getLocation():
+    if (before is None or footprint(before[0]) != footprint(inst.getMaster().getName())
+            or before[1] != inst.getLocation()):
         for iterm in inst.getITerms():
             net = iterm.getNet()
             if net is not None and not net.isSpecial():
