@@ -39,6 +39,9 @@ Trial  Database               Outcome
                               fanned the tie out, at 569 ps of slew into 45 fF
 8, 9   r17 tree               a BUFx6f after each such stage: no slew miss left, the new
                               nets met, but the W3 loop of bank 2 at -82.9 ps
+10     r17 tree               threshold voltage swaps alone: -60.8 ps with 884 cells
+                              swapped in 26 minutes; the swapped cells' nets were marked
+                              for routing (2,900), which the script no longer does
 =====  =====================  ==============================================================
 
 The W3 loop of trial 9 (``w2_previous_end`` to ``w3_run``) does not pass
@@ -55,20 +58,28 @@ layout, and the frozen flow should time the threshold as a variable
 Figures
 =======
 
-Trial 9 gave the following figures, from the placement estimate on the
-tree database, so both columns are estimates and read worse than the
-tree stage's own report (-20.6 ps), which follows repair.
+Trial 10 gave the following figures, from the placement estimate on the
+tree database in a session without the tree stage's wire settings, so
+every column is an estimate and reads worse than the tree stage's own
+report (-20.6 ps).
 
-========================  ==============  ==============
-Figure                    Before edits    After edits
-========================  ==============  ==============
-Setup WNS at SS           -50.1 ps        -82.9 ps
-Setup TNS at SS           -3.32 ns        -3.67 ns
-Hold WNS at FF            -46.9 ps        -46.9 ps
-Slew pins over the limit  8               0
-Cells added               \-              75
-Frozen cells moved        \-              0
-========================  ==============  ==============
+========================  ==============  ==============  ==============
+Figure                    Before edits    After edits     After swaps
+========================  ==============  ==============  ==============
+Setup WNS at SS           -50.1 ps        -82.9 ps        -60.8 ps
+Setup TNS at SS           -3.32 ns        -3.67 ns        -0.86 ns
+Hold WNS at FF            -46.9 ps        -46.9 ps        -46.9 ps
+Slew pins over the limit  8               0               0
+Cells added               \-              75              75
+Frozen cells moved        \-              0               0
+========================  ==============  ==============  ==============
+
+The swaps closed most endpoints but left the W3 loop of bank 2 about
+11 ps worse than before the edits. On the routed database, with the
+extracted parasitics of the frozen design, the starting point is the
+frozen sign-off timing instead, and whether swaps alone close the
+inherited paths there is not known. Hold from the trial's start was
+not repaired and did not change.
 
 The worst setup path through a new net started at the threshold register,
 with 184.7 ps of slack, and the worst hold path through one had 44.8 ps.

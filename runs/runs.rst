@@ -31,7 +31,7 @@ r14    96c919b     every hole     placement       -46.2     -52.9        \-     
 r15    e07ec15     PATHS 24       post-route      +5.5      0.0          +5.0    \-        \-     \-          ``r15_post_route_repair.rst``
 r16    e0dbfc1     every hole     placement       -25.5     -2.56        \-      \-        \-     \-          ``r16_hole_report_rework.rst``
 r17    032a40e     every hole     global route    -20.2     -0.53        +13.9   0         \-     21,458      ``r17_renewed_freeze_build.rst``
-r18    eco-rtl     change order   ECO trial       -82.9     -3.67        -46.9   \-        \-     \-          ``r18_eco_trial.rst``
+r18    eed607c     change order   ECO trial       -60.8     -0.86        -46.9   \-        \-     \-          ``r18_eco_trial.rst``
 =====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
 
 Area is the standard cell area without macros (6,742 um2 for the 24 SRAMs),
