@@ -163,8 +163,10 @@ Open:
   exists. Those trials showed that the frozen flow times the banks'
   compares against the threshold's tie cells, whose constants disable
   arcs: with a register driving them, the W3 loop read up to 33 ps worse
-  than before the edits. The ECO repairs that by threshold voltage swaps,
-  and the frozen flow does not yet time the threshold as a variable.
+  than before the edits. The ECO repairs that by threshold voltage swaps
+  (in the trial's estimates, -82.9 ps to -60.8 ps with 884 swaps, not yet
+  closed), and the frozen flow does not yet time the threshold as a
+  variable.
   Routing, extraction, equivalence and sign-off of the ECO, its views and
   release 1.0 are open.
 
