@@ -10,8 +10,12 @@ Run r17 is ``make signoff THREADS=12 RECORD=1`` from a clean checkout of
 commit 032a40e (the renewed RTL freeze 0d67b98 with the flow of runs r13 to
 r15), in an empty build folder. It was the first run of the global route
 stage's new margins (15 ps of hold, 20% of slew, 30 ps more hold from the
-scan inputs) and of the ``core_clk`` pin on M5. The session ended while the
-detailed route ran, so the run reached no final database, GDS or sign-off.
+scan inputs) and of the ``core_clk`` pin on M5. The session ended in the
+detailed route's second pass, so the run reached no final database, GDS or
+sign-off. The router's first pass took 67.5 minutes at 12 threads (7 h 50
+min of processor time, 35.0 GB at its peak), against 36 minutes a pass at 8
+threads in r15's reroute, so 12 threads on a shared machine did not
+shorten it.
 
 Stages
 ======
@@ -30,7 +34,7 @@ Global placement         4.2 min     2.2 GB      \-
 Detailed placement       10.2 min    4.2 GB      53.8%, setup -9.3 ps
 Clock trees and repair   45.3 min    4.3 GB      setup -20.6 ps, hold +4.7 ps
 Global route and repair  169.5 min   4.9 GB      setup -20.2 ps, hold +13.9 ps
-Detailed route           running     22.2 GB     stopped with the session
+Detailed route, pass 0   67.5 min    35.0 GB     41,282 violations, pass 1 stopped
 =======================  ==========  ==========  ======================================
 
 Figures

@@ -112,8 +112,8 @@ Open:
   hold buffers) and 170 for the global route stage, which repaired setup
   from -59.3 ps to -20.2 ps in 47 minutes and hold from -27.2 ps to
   +13.9 ps in 109 minutes with 5,792 buffers, with no overflow. The
-  detailed route then ran at 22 GB and was stopped by the end of the
-  session. The 15 ps hold margin at the global route, taken from r13's
+  detailed route's first pass then took 67.5 minutes at 35.0 GB and left
+  41,282 violations, and the session ended in its second pass. The 15 ps hold margin at the global route, taken from r13's
   extraction, costs more time than the session has, so the next run
   should repair hold there with the tree stage's margin and leave the rest
   to the post-route stage (which needed 19 buffers on r13). On r13's
