@@ -13,9 +13,9 @@ stage's new margins (15 ps of hold, 20% of slew, 30 ps more hold from the
 scan inputs) and of the ``core_clk`` pin on M5. The session ended in the
 detailed route's second pass, so the run reached no final database, GDS or
 sign-off. The router's first pass took 67.5 minutes at 12 threads (7 h 50
-min of processor time, 35.0 GB at its peak), against 36 minutes a pass at 8
-threads in r15's reroute, so 12 threads on a shared machine did not
-shorten it.
+min of processor time, 35.0 GB at its peak). The detailed routes of the
+frozen netlist (r12, r13) were not timed by pass at 8 threads, so the gain
+from 12 threads is not known.
 
 Stages
 ======
