@@ -124,7 +124,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/pdn.sha256 | $(LOG_DIR)
 # Placement
 # ============================================================================
 
-$(STAMP_DIR)/place_global.sha256: $(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/free_test_inputs.tcl $(CONSTRAINTS) FORCE
+$(STAMP_DIR)/place_global.sha256: $(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/free_test_inputs.tcl flow/change_order_ties.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(STAGE_SETTINGS))
 
 $(BUILD_DIR)/3_place_global.odb: $(STAMP_DIR)/place_global.sha256 | $(LOG_DIR)
@@ -145,7 +145,7 @@ $(BUILD_DIR)/3_scan_chains.odb: $(STAMP_DIR)/scan_stitch.sha256 | $(LOG_DIR)
 	$(OPENROAD) -python flow/scan_stitch.py 2>&1 | tee $(LOG_DIR)/3_scan_chains.log
 	mv -f $@.part $@
 
-$(STAMP_DIR)/place_detail.sha256: $(BUILD_DIR)/3_scan_chains.odb flow/place.tcl flow/free_test_inputs.tcl $(CONSTRAINTS) FORCE
+$(STAMP_DIR)/place_detail.sha256: $(BUILD_DIR)/3_scan_chains.odb flow/place.tcl flow/free_test_inputs.tcl flow/change_order_ties.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(STAGE_SETTINGS))
 
 $(BUILD_DIR)/4_place_detail.odb: $(STAMP_DIR)/place_detail.sha256 | $(LOG_DIR)
@@ -216,7 +216,7 @@ REPAIR_SETTINGS  := $(ROUTE_SETTINGS) ROUTE_ITERATIONS REPAIR_SETUP_MARGIN_PS RE
 
 export $(REPAIR_SETTINGS) $(GDS_SETTINGS)
 
-$(STAMP_DIR)/cts.sha256: $(BUILD_DIR)/4_place_detail.odb flow/cts.tcl $(CONSTRAINTS) FORCE
+$(STAMP_DIR)/cts.sha256: $(BUILD_DIR)/4_place_detail.odb flow/cts.tcl flow/change_order_ties.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(BACKEND_SETTINGS))
 
 $(BUILD_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.sha256 | $(LIBRARIES) $(LOG_DIR)
@@ -224,7 +224,7 @@ $(BUILD_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.sha256 | $(LIBRARIES) $(LOG_DIR)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/5_1_cts.log
 	mv -f $@.part $@
 
-$(STAMP_DIR)/route_global.sha256: $(BUILD_DIR)/5_1_cts.odb flow/route.tcl flow/free_test_inputs.tcl $(CONSTRAINTS) FORCE
+$(STAMP_DIR)/route_global.sha256: $(BUILD_DIR)/5_1_cts.odb flow/route.tcl flow/free_test_inputs.tcl flow/change_order_ties.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/5_2_route_global.odb: $(STAMP_DIR)/route_global.sha256 | $(LOG_DIR)
@@ -252,7 +252,7 @@ $(BUILD_DIR)/5_3_route.spef: $(STAMP_DIR)/route_extract.sha256 | $(LOG_DIR)
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/5_3_route_extract.log
 	mv -f $@.part $@
 
-$(STAMP_DIR)/repair.sha256: $(BUILD_DIR)/5_3_route.spef flow/repair.tcl flow/free_test_inputs.tcl $(CONSTRAINTS) FORCE
+$(STAMP_DIR)/repair.sha256: $(BUILD_DIR)/5_3_route.spef flow/repair.tcl flow/free_test_inputs.tcl flow/change_order_ties.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(REPAIR_SETTINGS))
 
 $(BUILD_DIR)/5_4_repair_global.odb: $(STAMP_DIR)/repair.sha256 | $(LOG_DIR)
@@ -485,17 +485,19 @@ CHECK_MAKE     := $(MAKE) $(foreach result,$(STAGE_RESULTS),-o $(BUILD_DIR)/$(re
 
 signoff: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final_shift.rpt
 	@rm -f $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) eco_build
 	$(CHECK_MAKE) -j 3 signoff_command own_checks eco_signoff
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 	   echo "signoff: not passed:" $$(cat $(SIGNOFF_FAILED)) >&2; exit 1; \
 	 fi
 	@echo "signoff: every part passed"
 
-# The sign-off command, the own checks and the change order's level run side
-# by side, each noting what failed in the same file. The change order's level
-# needs only the frozen final database, so it starts as soon as that is
-# written.
-.PHONY: signoff_command own_checks eco_signoff
+# The ECO's edit, route and final stage run first and alone: its detailed
+# route took 37.5 GB, and beside the frozen sign-off run it was stopped for
+# lack of memory on the 47 GB machine (run r19). The sign-off command, the
+# own checks and the change order's level then run side by side, each noting
+# what failed in the same file.
+.PHONY: signoff_command own_checks eco_build eco_signoff
 
 signoff_command:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
@@ -508,8 +510,10 @@ signoff_command:
 # tests, the ECO's views and its own checks
 SIGNOFF_ECO_OUT := $(BUILD_DIR)/signoff_eco
 
-eco_signoff:
+eco_build:
 	$(CHECK_MAKE) eco || echo "eco" >> $(SIGNOFF_FAILED)
+
+eco_signoff:
 	signoff run signoff/purchase_rrt_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT) $(if $(filter 1,$(RECORD)),--record) \
 	  > $(LOG_DIR)/signoff_eco.log 2>&1 || echo "signoff run eco" >> $(SIGNOFF_FAILED)
 	tail -1 $(LOG_DIR)/signoff_eco.log

@@ -26,6 +26,8 @@ foreach library $::env(LIB_FAST) {
   read_liberty -corner ff $library
 }
 read_sdc $::env(SDC_FUNC)
+source flow/change_order_ties.tcl
+free_change_order_ties
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -16,6 +16,10 @@ foreach library $::env(LIB_SLOW) {
 }
 read_sdc $::env(SDC_FUNC)
 source flow/free_test_inputs.tcl
+source flow/change_order_ties.tcl
+if {$step ne "global"} {
+  free_change_order_ties
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -53,10 +57,13 @@ if {$step eq "global"} {
       dict set tie_ports [$master getName] [expr {$kind eq "HI" ? "H" : "L"}]
     }
   }
+  set change_order_loads [change_order_loads]
   dict for {tie_master port} $tie_ports {
     set library [get_name [get_property [lindex [get_lib_cells */$tie_master] 0] library]]
     repair_tie_fanout -separation 0.5 $library/$tie_master/$port
   }
+  puts "change_order_ties [mark_change_order_ties $change_order_loads] for [llength $change_order_loads] loads"
+  free_change_order_ties
 
   # Target density
   #

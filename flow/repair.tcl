@@ -164,6 +164,8 @@ foreach library $::env(LIB_FAST) {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source flow/free_test_inputs.tcl
+source flow/change_order_ties.tcl
+free_change_order_ties
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The extracted parasitics replace the placement estimate on every routed

@@ -45,6 +45,8 @@ if {$step eq "global"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
   source flow/free_test_inputs.tcl
+  source flow/change_order_ties.tcl
+  free_change_order_ties
 
   # The first flop of each chain sits deep in its clock tree, and there the
   # extraction gave 31 ps less hold from scan_in[0] than the global route
