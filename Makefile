@@ -525,6 +525,29 @@ eco_signoff:
 	$(CHECK_MAKE) eco_check_abstract || echo "eco_check_abstract" >> $(SIGNOFF_FAILED)
 	$(CHECK_MAKE) eco_own_checks || echo "eco_own_checks" >> $(SIGNOFF_FAILED)
 
+# Release bars: each level's sign-off run again with --release, under which
+# an open item fails, on the databases that make signoff built. The two
+# levels run side by side at RELEASE_THREADS each.
+RELEASE_THREADS ?= 7
+.PHONY: release release_frozen release_eco
+
+release:
+	@rm -f $(BUILD_DIR)/release_failed.txt
+	$(CHECK_MAKE) -j 2 release_frozen release_eco
+	@if [ -s $(BUILD_DIR)/release_failed.txt ]; then \
+	   echo "release: not passed:" $$(cat $(BUILD_DIR)/release_failed.txt) >&2; exit 1; \
+	 fi
+
+release_frozen:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(RELEASE_THREADS) --out $(BUILD_DIR)/signoff_release \
+	  > $(LOG_DIR)/signoff_release.log 2>&1 || echo "frozen" >> $(BUILD_DIR)/release_failed.txt
+	tail -1 $(LOG_DIR)/signoff_release.log
+
+release_eco:
+	signoff run signoff/purchase_rrt_eco.toml --release -j $(RELEASE_THREADS) --out $(BUILD_DIR)/signoff_eco_release \
+	  > $(LOG_DIR)/signoff_eco_release.log 2>&1 || echo "eco" >> $(BUILD_DIR)/release_failed.txt
+	tail -1 $(LOG_DIR)/signoff_eco_release.log
+
 # Layout check and scan shift simulation of the ECO database, whose four
 # threshold flip-flops join a core_clk chain
 .PHONY: eco_own_checks
