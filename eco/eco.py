@@ -217,7 +217,31 @@ def pin_key(iterm):
     return (iterm.getInst().getName(), iterm.getMTerm().getName())
 
 
-signal_pins = {pin_key(iterm) for iterms in signal_loads.values() for iterm in iterms}
+# Setup repair may also have cloned a load, so that a copy under a new name
+# shares its tie net. A load that the frozen netlist does not name takes the
+# signal of the named loads on its net, when they agree on one.
+pin_signal = {pin_key(iterm): signal for signal, iterms in signal_loads.items() for iterm in iterms}
+cloned_loads = 0
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("TIE"):
+        continue
+    for iterm in inst.getITerms():
+        net = iterm.getNet() if iterm.isOutputSignal() else None
+        if net is None:
+            continue
+        loads = [load for load in net.getITerms() if not load.isOutputSignal()]
+        signals = {pin_signal[pin_key(load)] for load in loads if pin_key(load) in pin_signal}
+        if len(signals) > 1:
+            fail(f"tie net {net.getName()} drives loads of {len(signals)} signals of the change order")
+        if len(signals) == 1:
+            signal = signals.pop()
+            for load in loads:
+                if pin_key(load) not in pin_signal:
+                    signal_loads[signal].append(load)
+                    pin_signal[pin_key(load)] = signal
+                    cloned_loads += 1
+
+signal_pins = set(pin_signal)
 spare_ties = []
 for inst in block.getInsts():
     if not inst.getMaster().getName().startswith("TIE"):
@@ -588,6 +612,7 @@ with open(f"{report_dir}/eco.rpt", "w") as report:
     report.write(f"{'frozen_cells_moved':<24} {len(moved)}\n")
     report.write(f"{'spare_tie_cells':<24} {len(spare_ties)}\n")
     report.write(f"{'tie_loads_on_swapped_pins':<24} {swapped_pins}\n")
+    report.write(f"{'tie_loads_of_clones':<24} {cloned_loads}\n")
     report.write(f"{'threshold_fanout_buffers':<24} {fanout_stages}\n")
     report.write(f"{'threshold_scan_chain':<24} {threshold_chain}\n")
     report.write(f"{'frozen_cells_swapped':<24} {swapped_cells}\n")
