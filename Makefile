@@ -391,6 +391,35 @@ check_abstract_bad: $(VIEW_DIR)/$(DESIGN).lef
 	 fi
 
 # ============================================================================
+# SRAM clock leads on the final database
+# ============================================================================
+#
+# Every bank's SRAM clock pins against its registers at SS with the final
+# extraction; the bad input hangs bank 0's SRAM clock pins on the port net.
+.PHONY: sram_leads sram_leads_bad
+
+sram_leads: $(BUILD_DIR)/6_final.odb | $(LIB_SLOW) $(REPORT_DIR)
+	IN_DB='$<' IN_SPEF='$(BUILD_DIR)/6_final.spef' OUT_REPORT='$(REPORT_DIR)/sram_leads.rpt' \
+	SRAM_CLOCK_LEAD_PS='$(SRAM_CLOCK_LEAD_PS)' \
+	$(OPENROAD) scripts/sram_leads.tcl > $(LOG_DIR)/sram_leads.log 2>&1 \
+	  || { grep -h "^sram_leads\|outside\|Error" $(LOG_DIR)/sram_leads.log; exit 1; }
+	@grep "^sram_leads" $(LOG_DIR)/sram_leads.log
+
+sram_leads_bad: $(BUILD_DIR)/6_final.odb | $(LIB_SLOW) $(REPORT_DIR)
+	openroad -python -exit -no_init tests/cases/sram_clock_on_root.py $< $(BUILD_DIR)/sram_clock_on_root.odb \
+	  > $(LOG_DIR)/sram_leads_bad.log 2>&1
+	@if IN_DB='$(BUILD_DIR)/sram_clock_on_root.odb' IN_SPEF='$(BUILD_DIR)/6_final.spef' \
+	    OUT_REPORT='$(REPORT_DIR)/sram_leads_bad.rpt' SRAM_CLOCK_LEAD_PS='$(SRAM_CLOCK_LEAD_PS)' \
+	    $(OPENROAD) scripts/sram_leads.tcl >> $(LOG_DIR)/sram_leads_bad.log 2>&1; then \
+	   echo "sram_leads: accepted bank 0's SRAM clock pins on the port net" >&2; exit 1; \
+	 else \
+	   grep -E "^0 .* outside" $(REPORT_DIR)/sram_leads_bad.rpt \
+	     || { echo "sram_leads: failed for another reason" >&2; tail -5 $(LOG_DIR)/sram_leads_bad.log; exit 1; }; \
+	   echo "sram_leads: bank 0 on the port net rejected as expected"; \
+	 fi
+	rm -f $(BUILD_DIR)/sram_clock_on_root.odb
+
+# ============================================================================
 # Scan shift simulation
 # ============================================================================
 
@@ -568,6 +597,8 @@ own_checks:
 	$(CHECK_MAKE) frozen_views || echo "views" >> $(SIGNOFF_FAILED)
 	$(CHECK_MAKE) check_abstract || echo "check_abstract" >> $(SIGNOFF_FAILED)
 	$(CHECK_MAKE) check_abstract_bad || echo "check_abstract_bad" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) sram_leads || echo "sram_leads" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) sram_leads_bad || echo "sram_leads_bad" >> $(SIGNOFF_FAILED)
 
 # ============================================================================
 # Frozen outline, pins and macros
