@@ -436,8 +436,15 @@ foreach bterm [$block getBTerms] {
 # Slew, capacitance, setup and hold
 # =============================================================================
 
+# Slew and capacitance are repaired only where the extraction shows pins
+# over the limits. In run r20 none was over, and repair_design buffered two
+# nets within its margins, whose new pins the global router's incremental
+# update then could not find on the nets' old routes: repair_timing stopped
+# with GRT-0703.
 set step_start [clock milliseconds]
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+}
 set design_seconds [elapsed $step_start]
 
 set step_start [clock milliseconds]
