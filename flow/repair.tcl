@@ -437,19 +437,26 @@ foreach bterm [$block getBTerms] {
 # =============================================================================
 
 # Slew and capacitance are repaired only where the extraction shows pins
-# over the limits. In run r20 none was over, and repair_design buffered two
-# nets within its margins, whose new pins the global router's incremental
-# update then could not find on the nets' old routes: repair_timing stopped
-# with GRT-0703.
+# over the limits; in run r20 none was, and repair_design buffered two nets
+# within its margins on the routed design.
 set step_start [clock milliseconds]
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 }
 set design_seconds [elapsed $step_start]
 
+# No buffer is removed here: the removal merges the routes of the two nets,
+# and where a routed net's guides do not end at the buffer's pin the global
+# router stops the session (GRT-0703, run r20, at the first move).
+# Should the router stop it all the same, the stage goes on with the
+# setup that the swaps reached, and its report names the error.
 set step_start [clock milliseconds]
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) \
-  -repair_tns $::env(REPAIR_TNS) -verbose
+set setup_error ""
+if {[catch {repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) \
+               -repair_tns $::env(REPAIR_TNS) -skip_buffer_removal -verbose} message]} {
+  set setup_error $message
+  puts "setup repair stopped: $message"
+}
 set setup_seconds [elapsed $step_start]
 
 set step_start [clock milliseconds]
@@ -583,6 +590,7 @@ puts $report [format "%-24s %d" nets_rerouted [dict size $reroute_nets]]
 puts $report [format "%-24s %d" nets_from_violations $violation_nets]
 puts $report [format "%-24s %s s" repair_design $design_seconds]
 puts $report [format "%-24s %s s" repair_setup $setup_seconds]
+puts $report [format "%-24s %s" setup_repair_error [expr {$setup_error eq "" ? "none" : [string map {"\n" " "} $setup_error]}]]
 puts $report [format "%-24s %s s" repair_hold $hold_seconds]
 puts $report [format "%-24s %s s" global_route $global_seconds]
 puts $report [format "%-24s %s s" repair_stage [elapsed $start_time]]
