@@ -72,8 +72,10 @@ sdc  = ["constraints/purchase_rrt.shift.sdc"]
 # Power
 # -----------------------------------------------------------------------------
 
+# The patched copy's bench runs carry the copy's vectors as +cases, and
+# the run takes its name from both arguments.
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # -----------------------------------------------------------------------------
 # Ports the specification leaves without a budget
