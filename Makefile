@@ -395,7 +395,8 @@ check_abstract_bad: $(VIEW_DIR)/$(DESIGN).lef
 # ============================================================================
 #
 # Every bank's SRAM clock pins against its registers at SS with the final
-# extraction; the bad input hangs bank 0's SRAM clock pins on the port net.
+# extraction. The bad input hangs the SRAM clock pins of the first bank
+# that the check passes on the port net, which the check must then fail.
 .PHONY: sram_leads sram_leads_bad
 
 sram_leads: $(BUILD_DIR)/6_final.odb | $(LIB_SLOW) $(REPORT_DIR)
@@ -406,17 +407,20 @@ sram_leads: $(BUILD_DIR)/6_final.odb | $(LIB_SLOW) $(REPORT_DIR)
 	@grep "^sram_leads" $(LOG_DIR)/sram_leads.log
 
 sram_leads_bad: $(BUILD_DIR)/6_final.odb | $(LIB_SLOW) $(REPORT_DIR)
-	openroad -python -exit -no_init tests/cases/sram_clock_on_root.py $< $(BUILD_DIR)/sram_clock_on_root.odb \
-	  > $(LOG_DIR)/sram_leads_bad.log 2>&1
-	@if IN_DB='$(BUILD_DIR)/sram_clock_on_root.odb' IN_SPEF='$(BUILD_DIR)/6_final.spef' \
+	@bank=$$(awk 'NR > 1 && $$1 ~ /^[0-7]$$/ && !/outside/ {print $$1; exit}' $(REPORT_DIR)/sram_leads.rpt); \
+	if [ -z "$$bank" ]; then \
+	  echo "sram_leads_bad: no bank within the band in $(REPORT_DIR)/sram_leads.rpt to move" >&2; exit 1; \
+	fi; \
+	openroad -python -exit -no_init tests/cases/sram_clock_on_root.py $< $(BUILD_DIR)/sram_clock_on_root.odb $$bank \
+	  > $(LOG_DIR)/sram_leads_bad.log 2>&1 || { tail -3 $(LOG_DIR)/sram_leads_bad.log; exit 1; }; \
+	if IN_DB='$(BUILD_DIR)/sram_clock_on_root.odb' IN_SPEF='$(BUILD_DIR)/6_final.spef' \
 	    OUT_REPORT='$(REPORT_DIR)/sram_leads_bad.rpt' SRAM_CLOCK_LEAD_PS='$(SRAM_CLOCK_LEAD_PS)' \
 	    $(OPENROAD) scripts/sram_leads.tcl >> $(LOG_DIR)/sram_leads_bad.log 2>&1; then \
-	   echo "sram_leads: accepted bank 0's SRAM clock pins on the port net" >&2; exit 1; \
-	 else \
-	   grep -E "^0 .* outside" $(REPORT_DIR)/sram_leads_bad.rpt \
-	     || { echo "sram_leads: failed for another reason" >&2; tail -5 $(LOG_DIR)/sram_leads_bad.log; exit 1; }; \
-	   echo "sram_leads: bank 0 on the port net rejected as expected"; \
-	 fi
+	  echo "sram_leads: accepted bank $$bank's SRAM clock pins on the port net" >&2; exit 1; \
+	fi; \
+	grep -E "^$$bank .* outside" $(REPORT_DIR)/sram_leads_bad.rpt \
+	  || { echo "sram_leads: failed for another reason" >&2; tail -5 $(LOG_DIR)/sram_leads_bad.log; exit 1; }; \
+	echo "sram_leads: bank $$bank on the port net rejected as expected"
 	rm -f $(BUILD_DIR)/sram_clock_on_root.odb
 
 # ============================================================================
