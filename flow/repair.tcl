@@ -161,11 +161,6 @@ foreach library $::env(LIB_SLOW) {
 foreach library $::env(LIB_FAST) {
   read_liberty -corner ff $library
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-source flow/free_test_inputs.tcl
-source flow/change_order_ties.tcl
-free_change_order_ties
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The extracted parasitics replace the placement estimate on every routed
@@ -180,6 +175,18 @@ proc read_extracted_parasitics {} {
   read_spef -corner ff $::env(IN_SPEF)
 }
 read_extracted_parasitics
+
+# The constraints come after the parasitics, because the port budgets name
+# the register nearest the mean clock arrival when they are read. Read
+# before, on placement estimates, they put the inputs' reference at FF at
+# 241.4 ps on r20's repaired database against 227.3 ps read after, and the
+# repair met hold from the fabric_time inputs that sign-off then found
+# 9.4 ps short (run r20).
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source flow/free_test_inputs.tcl
+source flow/change_order_ties.tcl
+free_change_order_ties
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
