@@ -62,9 +62,6 @@ for library in environment["LIB_SLOW"].split():
     tcl(f"read_liberty -corner ss {library}")
 for library in environment["LIB_FAST"].split():
     tcl(f"read_liberty -corner ff {library}")
-tcl("set ::clock_tree_built 1")
-tcl(f"read_sdc {environment['SDC_FUNC']}")
-tcl("source flow/free_test_inputs.tcl")
 tcl(f"source {environment['PLATFORM_DIR']}/setRC.tcl")
 
 # Routed nets keep the frozen design's extracted parasitics, and the nets
@@ -75,6 +72,13 @@ tcl(f"""proc read_extracted_parasitics {{}} {{
   read_spef -corner ff {{{environment['IN_SPEF']}}}
 }}""")
 tcl("read_extracted_parasitics")
+
+# The port budgets name the register nearest the mean clock arrival when the
+# constraints are read, so they come after the extracted parasitics, as in
+# the frozen repair stage.
+tcl("set ::clock_tree_built 1")
+tcl(f"read_sdc {environment['SDC_FUNC']}")
+tcl("source flow/free_test_inputs.tcl")
 
 tcl(f"set_routing_layers -signal {environment['MIN_ROUTING_LAYER']}-{environment['MAX_ROUTING_LAYER']}"
     f" -clock {environment['MIN_CLOCK_ROUTING_LAYER']}-{environment['MAX_ROUTING_LAYER']}")
