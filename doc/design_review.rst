@@ -372,12 +372,13 @@ table.
 =====  ========  ======================================================  ======================================================  ================================================================
 Id     Severity  Failing case                                            Fix                                                     Cover
 =====  ========  ======================================================  ======================================================  ================================================================
-E1     serious   The W3 loop of every bank runs through the compare of   The ECO repairs setup by threshold voltage swaps, and   open: on r19's final database the ECO read -19.0 ps after its
-                 the later count with the threshold, whose pins were     plan section 11 states the inherited loss. Timing the   route (bank 2, every cell of the path already SLVT). The frozen
-                 tie constants in the frozen design, so the frozen       frozen design with the threshold as a variable needs    database with every tie output a logic don't-care reads -44.1 ps
-                 repair closed the loop with those arcs disabled. With   its repairs to set the change order's ties as logic     against -2.45 ps (run r19). Trial on the tree database (run
-                 the register the arcs are live and the loop reads up    don't-cares (not yet made).                             r18): -50.1 ps before the edits, -82.9 ps after
-                 to 33 ps worse.
+E1     serious   The W3 loop of every bank runs through the compare of   Every repair step of the frozen flow times the outputs  passed: in run r20 the ECO's edit and its final extraction read
+                 the later count with the threshold, whose pins were     of the change order's 121 tie cells as logic            -7.2 ps, the frozen design's own worst path in bank 0's W3 loop,
+                 tie constants in the frozen design, so the frozen       don't-cares, so that the frozen repairs close the       against -19.0 ps on r19's database (and -44.1 ps for r19's
+                 repair closed the loop with those arcs disabled. With   loops with the arcs that the register makes live;       frozen database with every tie output a don't-care). The frozen
+                 the register the arcs are live and the loop reads up    placement marks the ties when it splits them. The ECO   design's setup miss itself stands open (slack).
+                 to 33 ps worse.                                         repairs setup by threshold voltage swaps, and plan
+                                                                         section 11 states what it inherits.
 E2     minor     Interface section 8.2 said every missing number is      Section 8.2 reports a number at most once, after a      passed: model tests ``test_lag_while_every_packet_makes_a_run_due``
                  reported once. After the threshold is lowered from 3    lowered threshold later or never. Section 6.5 bounds    (117 to 139, each report with later count 3) and
                  to 1 with base 100 missing and 101, 103 held, 112 and   the due runs at a write by the old threshold less the   ``test_due_runs_after_a_lowering_write`` (3,000 random flows, the

@@ -102,21 +102,23 @@ period, so the chip needs no relation between them. Setup uncertainty is
 27 ps and hold uncertainty 8 ps, with 5% OCV on cells and nets.
 
 The clocks and their insertion delays are given in the following table, as
-the clock tree report of run r19 gives them after the tree stage.
+the clock tree report of run r20 gives them after the tree stage.
 
 ============  ========  ==============  ===================================  ===================================
 Clock         Period    Pin             Insertion at SS (mean, range, skew)  Insertion at FF (mean, range, skew)
 ============  ========  ==============  ===================================  ===================================
-``core_clk``  888 ps    north, M5       411.0 ps, 381.3 to 447.2, 65.9       258.0 ps, 237.7 to 284.9, 47.2
-``ring_clk``  4.0 ns    north, M5       215.0 ps, 205.1 to 244.2, 39.2       128.9 ps, 121.7 to 152.1, 30.4
+``core_clk``  888 ps    north, M5       409.9 ps, 379.0 to 445.0, 66.0       257.9 ps, 236.3 to 283.7, 47.4
+``ring_clk``  4.0 ns    north, M5       215.5 ps, 201.2 to 241.0, 39.8       128.6 ps, 119.3 to 148.6, 29.3
 ============  ========  ==============  ===================================  ===================================
 
 The ``core_clk`` tree has 24,467 register sinks and the ``ring_clk`` tree
-278. The SRAM clock pins of each bank arrive 25.2 to 28.2 ps before the
-bank's registers at SS (run r19). On the signed-off run's final database
-the sign-off command gives a ``core_clk`` latency of 389.2 ps at SS and
-246.9 ps at FF, with 62.7 ps of skew. The chip's own tree must allow for
-this insertion delay at the block's clock pins.
+278. The SRAM clock pins of each bank arrive 24.5 to 27.8 ps before the
+bank's registers at SS after the tree stage (run r20), and 14.7 to 36.6 ps
+on the final database (``make sram_leads``). On run r20's final database
+the sign-off command gives a ``core_clk`` latency of 386.8 ps at SS, 297.2
+ps at TT and 246.4 ps at FF, with 67.0 ps of skew, and a ``ring_clk``
+latency of 178.9 ps at SS. The chip's own tree must allow for this
+insertion delay at the block's clock pins.
 
 5. Resets
 =========
@@ -191,7 +193,7 @@ interface*, section 10.
 
 The block has one supply pair, VDD and VSS, at the kit's 0.63 V at SS. The
 grid is listed in the following table, as the grid report of run r12 gives
-it. The grid is built the same way in run r19.
+it. The grid is built the same way in run r20.
 
 =====  ========================  ===============================================================
 Layer  Width                     Placement
@@ -209,10 +211,10 @@ Each M9 strap lies on the free M7 track east of a reserved one, and its via
 stack drops to the rails and to the SRAMs' M4 supply pins between the
 reserved tracks. The M9 straps are the block's supply pins.
 
-The static drop in the sign-off ``ir`` check of run r19 was 1.52% on VDD
-(10.6 mV) and 1.61% on VSS (11.3 mV), against the specification's 3%, at the
-workload's power of 282.8 mW. Of that power the sign-off command puts
-220.8 mW in the 24 macros from their Liberty view, about three times the
+The static drop in the sign-off ``ir`` check of run r20 was 1.63% on VDD
+(11.4 mV) and 1.50% on VSS (10.5 mV), against the specification's 3%, at the
+workload's power of 282.9 mW. Of that power the sign-off command puts
+about 220 mW (220.8 mW in run r19) in the 24 macros from their Liberty view, about three times the
 specification's estimate of 3 mW per macro at full load, and the kit's
 macro is a placeholder without layout, so the figure is an estimate. The
 drop was computed with every M9 strap as a source, so the chip's own drop
@@ -228,7 +230,8 @@ tracks are the third from the die's west edge and every third after it:
 carries a routing obstruction of the track's 0.032 um width across the whole
 die height, and the LEF abstract leaves it clear with one spacing (0.032 um)
 on either side. The layout check found no routed wire or via on them in run
-r19, and the abstract check found all 956 clear.
+r20, and the abstract check found all 956 clear, in the frozen design's
+abstract and in the ECO's.
 
 The chip may route its buses on these tracks over the block. The abstract
 obstructs M1 to M8 over the rest of the outline, apart from the pins, and
@@ -301,31 +304,37 @@ every port.
 
 The block is not signed off. The misses that stand in the pending list of
 the sign-off configuration are given in the following table, from the
-whole sign-off run of run r19 (renewed freeze, commit 460cfd4).
+whole sign-off run of run r20 (renewed freeze, commit ab03ea2).
 
 ======================  ==========================================================================
 Item                    Miss
 ======================  ==========================================================================
-``slack``               Setup -2.45 ps at SS in ``func`` at 2 of 51,429 endpoints (2.6 ps in all),
-                        in the W3 loop of bank 6. Hold passes at every corner (+3.6 ps at FF).
-``electrical``          8 pins over the 320 ps slew limit at SS (worst 551.5 ps), the loads of two
-                        inverters that fan the tied hole threshold out to the banks.
-``layout_utilization``  53.8% after placement and 55.9% on the final database, against the band
+``slack``               Setup -7.18 ps at SS in ``func`` at 8 of 51,429 endpoints (19.9 ps in all),
+                        in the W3 loop of bank 0. Hold -9.43 ps at FF (46 endpoints) and -1.45 ps
+                        at TT from the ``fabric_time`` inputs into lane 0's arrival register.
+``rtl``                 Six differences on ``hole_data[5:0]`` in the first cycle of the check's
+                        random runs; every output is proved equal to the RTL.
+``layout_utilization``  53.9% after placement and 55.9% on the final database, against the band
                         of 45 to 51% around the specification's 48%.
 ======================  ==========================================================================
 
-Routing, DRC, LVS, clocks, IR, equivalence and the gate-level bench passed
-in r19. The flow changes for the two design misses (a 10 ps setup margin
-in the post-route repair, and a strong buffer behind each tied fanout
-stage) are committed but have not yet run through a whole sign-off.
+Routing, DRC, LVS, clocks, slew and capacitance, IR, equivalence and the
+gate-level bench passed in r20. The SRAM clock leads on the final database
+are 14.7 to 36.6 ps, three banks outside the plan's 25 to 30 ps, with hold
+met at every SRAM input. The post-route repair now reads its constraints
+after the extracted parasitics, which is the cause found for the hold
+misses; that change has not yet run through a whole sign-off.
 
 The change order is built by ``make eco`` as an ECO on the frozen final
 database (*Purchase-RRT reassembly tracker: plan*, section 11). Its sign-off
 configuration is ``signoff/purchase_rrt_eco.toml``, and ``make
 compare_frozen`` holds its database to the frozen die, pins and macros.
 ``make views`` writes the ECO's views into ``build/purchase_rrt/eco/views/``
-with the same rules as the frozen design's. In run r19 the ECO edited the
-frozen final database with 73 cells and no frozen cell moved, and read
-setup -5.1 ps at SS in the edit's estimates; what its route, sign-off and
-views gave is recorded with that run. The frozen design's views of run r19
-were built from its final database and passed the abstract check.
+with the same rules as the frozen design's. In run r20 the ECO edited the
+frozen final database with 71 cells and moved no frozen cell, routed its
+128 nets with no violation, and read the frozen design's own setup and
+hold misses (-7.24 ps, -9.68 ps); its sign-off run failed ``slack`` as the
+frozen level did, and its equivalence check left 505 registers undecided
+against a fresh synthesis of the patched RTL, while its ``rtl`` check
+passed. The views of both levels were built from their final databases
+and passed the abstract check.

@@ -861,8 +861,11 @@ no flip-flop.
 Placement gave every tie load a tie cell of its own under a new name, so the
 ECO script traces each load pin back to its tie through the frozen
 synthesized netlist. A load whose like pins setup repair swapped (the inputs
-of a majority gate) is taken from the other tie-driven pin of the same cell.
-The cells that the ECO adds are listed in the following table.
+of a majority gate) is taken from the other tie-driven pin of the same cell,
+and a load that setup repair cloned onto a tie's net takes the signal of
+the named loads on that net. The cells that the ECO adds are listed in the
+following table (71 in run r20, 73 in r19, where two tied stages were still
+wide).
 
 ==========================================  ======================  =====
 Function                                    Cells                   Count
@@ -874,7 +877,7 @@ Read-back and feedback                      INVx1                   4
 Threshold to the eight banks                INVx4                   4
 Write enable of ``HOLE_THRESHOLD``          TIEHIx1                 1
 Report path, six bits in each bank          INVx2                   48
-Drive after each untimed fanout stage       BUFx6f                  4
+Drive after each tied stage still wide      BUFx6f                  0 to 4
 ==========================================  ======================  =====
 
 The threshold register is made of scan flip-flops and joins the
@@ -892,22 +895,26 @@ not size or buffer the new nets, because every load of a new net is a
 frozen cell that it must not touch, so the drivers are sized by hand.
 Synthesis fanned the tied threshold out through small inverters and buffers
 that were never timed, and in a trial on the clock tree database of the
-renewed freeze one such INVx1 drove 45 fF at 569 ps of slew. The ECO leaves
-those frozen stages in place and puts a BUFx6f beside each of them to drive
-its loads.
+renewed freeze one such INVx1 drove 45 fF at 569 ps of slew. The frozen
+flow's detailed placement now puts a BUFx6f behind each such stage with
+more than four loads (one in run r20), and the ECO does the same for any
+stage that still drives more than four, which left it none in r20.
 
-The threshold drives compares in the W3 loop of every bank, which the frozen
-flow timed against tie constants, so arcs that the register now drives were
-disabled there. In the same trial, with placement estimates, the worst setup
-path of the block went from -50.1 ps to -82.9 ps with the edits (run r18).
-Setup is then repaired by threshold voltage swaps alone (``repair_timing
--sequence vt_swap``), which keep every cell's layout and every routed net.
-The trial swapped 884 frozen cells and reached -60.8 ps, about 11 ps worse
-than the frozen design at its start. On the routed database of run r19 the
-ECO read -19.0 ps after its route, in bank 2's W3 loop, whose cells are all
-SLVT, so swaps cannot close it and the frozen flow must time the change
-order's ties as variables. The swaps move cells towards SLVT, whose
-share (32% at most) the sign-off run holds.
+The threshold drives compares in the W3 loop of every bank. As tie
+constants, the frozen design's threshold pins would disable arcs there that
+the register makes live: in a trial on the tree database of the renewed
+freeze, with placement estimates, the worst setup path went from -50.1 ps
+to -82.9 ps with the edits (run r18), and on the routed database of run
+r19 the ECO read -19.0 ps after its route. The frozen flow therefore marks
+the change order's 121 tie cells when placement splits them, and every
+repair step, from detailed placement to the post-route repair, times their
+outputs as logic don't-cares, so that the frozen repairs close these paths
+with the arcs live. The final report and sign-off time the frozen design
+as built. In run r20 the ECO then read the frozen design's own worst path
+after its edits and after its route (-7.2 ps, bank 0's W3 loop). Setup is
+repaired by threshold voltage swaps alone (``repair_timing -sequence
+vt_swap``), which keep every cell's layout and every routed net; they move
+cells towards SLVT, whose share (32% at most) the sign-off run holds.
 
 The nets whose pins changed, and those of the new cells, lose their wires
 and are routed by the incremental global route and a detailed route in a

@@ -8,50 +8,53 @@ beyond window) seven cycles after acceptance. Missing packets leave as hole
 reports, path delays as skew messages, and a 16-bit register ring holds the
 counters. The block is implemented flat in ASAP7 at 1.125 GHz with 24 macros.
 
-![Routed layout of run r19 (commit 9396f80 to 460cfd4): four macro columns in orange, standard cells in blue, M6 and M7 wires in green and violet, M9 straps in red](runs/layout_routed.png)
+![Routed layout of run r20 (commit ab03ea2): four macro columns in orange, standard cells in blue, M6 and M7 wires in green and violet, M9 straps in red](runs/layout_routed.png)
 
-The design is **not signed off**. The RTL freeze was renewed at commit
-0d67b98 for second-review case S3, in the outline fixed at fa67123. `make
-signoff` rebuilds every stage from a clean checkout to GDS and runs the
-whole `signoff` command, the own checks, the hand-off views and the change
-order's level side by side. Run r19 took the renewed freeze from an empty
-build folder to GDS in 3 hours 23 minutes at 12 threads, and its sign-off
-run ended in `SIGNOFF FAIL` with two design misses and four stale rows of
-`signoff/pending`: setup is 2.45 ps short at SS at 2 of 51,429 endpoints,
-and 8 pins behind the tied hole threshold are over the slew limit. Routing,
-DRC, LVS, clocks, hold, IR, equivalence and the gate-level bench passed.
-The pending list and the constant-output list have been corrected since,
-and the flow changes for both misses are committed but have not yet run
-through a whole sign-off. The change order's ECO edited and routed r19's
-final database (73 cells, no frozen cell moved) and reads setup -19.0 ps
-in a W3 loop that the frozen flow timed against tie constants; its own
-sign-off run did not finish in the session.
+The design is **not signed off**, and release 1.0 is not made. The RTL
+freeze was renewed at commit 0d67b98 for second-review case S3, in the
+outline fixed at fa67123. `make signoff` rebuilds every stage from a clean
+checkout to GDS, applies the change order as an ECO on the frozen final
+database, and runs the `signoff` command on both levels, the own checks and
+the hand-off views. Run r20 (commit ab03ea2) did so in one session: GDS
+after 3 hours 56 minutes at 12 threads, the ECO 56 minutes later, and both
+sign-off runs in about 80 minutes more. The frozen
+design's sign-off run ended in `SIGNOFF FAIL` with 26 checks passed and
+two failed: setup is 7.2 ps short at SS in a W3 loop, hold is 9.4 ps short
+at FF from the `fabric_time` inputs, and the `rtl` check found six
+differences on the hole report's path bits in the first cycle of its random
+runs. Routing, DRC, LVS, clocks, slew and capacitance, IR, equivalence and
+the gate-level bench passed. The ECO (71 cells, no frozen cell moved)
+inherits the frozen design's own worst paths and no more (review row E1),
+and its sign-off run failed `slack` the same way; its equivalence check
+left 505 registers undecided, and its gate-level bench failed once while
+make rewrote the sources under it (it passes alone).
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement, with the run that made it (records in `runs/`). Run r19's
-figures come from the `signoff` command unless the row says otherwise.
+The table gives each target of the specification against run r20 (record
+`runs/r20_change_order_arcs.rst`), from the `signoff` command unless the
+row says otherwise; the ECO column is the change order's level.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Frozen design | ECO |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS -2.45 ps at 2 of 51,429 endpoints (TNS -2.6 ps), in the W3 loop of bank 6 (open, `slack`); +113.6 ps at TT, +153.7 ps at FF | r19 |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | +3.6 ps at FF, +16.4 ps at SS, in both modes | r19 |
-| Sustained throughput, uniform flows | >= 1.75 per cycle | 1.878 per cycle | r19 |
-| Verdict latency without contention | <= 8 cycles | 7 cycles, checked on every verdict | r19 |
-| Size | about 50,000 cells, corrected to about 108,000 in the plan (ceiling 216,000) | 128,919 logic cells at PATHS = 24 | r19 |
-| Utilization | 48% | 53.8% after placement, 55.9% on the final database (open, `layout_utilization`) | r19 |
-| Outline aspect | height 1.6 x width | core 180.954 x 289.440 um, die 183.546 x 293.760 um (1.600) | r19 |
-| SLVT share | <= 32% of cells | 12.1% on the final database (layout check) | r19 |
-| Static IR drop per rail | <= 3% | 1.61% (VSS), 1.52% (VDD) at the workload's power of 282.8 mW (SRAM power an estimate) | r19 |
-| Signal layers | M1 to M7, every third M7 track clear | 956 reserved M7 tracks obstructed, no routed wire on them; the LEF abstract leaves them clear | r19 |
-| Scan | nine chains, domains apart | 8 x 3,058 or 3,059 core_clk flops, 276 ring_clk flops; shift simulation passes on the final netlist | r19 |
-| SRAM clock lead over the bank registers | 25 to 30 ps at SS | 25.2 to 28.2 ps in all eight banks, after the clock tree stage's repair | r19 |
-| Slew, capacitance, fanout | within Liberty and SDC limits | 8 pins over 320 ps at SS (worst 551.5 ps), all loads of two inverters that fan the tied threshold out (open, `electrical`) | r19 |
-| Routing, DRC, LVS | no violation | router 0, DRC deck 0 (114 of 570 windows read), LVS clean | r19 |
-| Mutants caught | >= 85% all, >= 70% control | 28 of 30 (one more proved equivalent), 19 of 20 | r19 |
-| RTL coverage | >= 90% lines and branches | 100% lines, 99.6% branches | r19 |
-| Clocks, crossings, equivalence, gate-level bench, RTL against netlist | pass | pass | r19 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS -7.18 ps at 8 of 51,429 endpoints (TNS -19.9 ps), bank 0's W3 loop (open); +147.9 ps at FF | -7.24 ps at 8 endpoints, the same path (open) |
+| Hold at FF, TT and SS, 8 ps uncertainty | >= 0 | -9.43 ps at FF (46 endpoints) and -1.45 ps at TT (2), from `fabric_time` into lane 0's arrival register (open); +12.3 ps at SS | -9.68 ps at FF, the same inputs (open) |
+| Sustained throughput, uniform flows | >= 1.75 per cycle | 1.878 per cycle | 1.878 per cycle |
+| Verdict latency without contention | <= 8 cycles | 7 cycles, checked on every verdict | 7 cycles |
+| Size | about 50,000 cells, corrected to about 108,000 in the plan (ceiling 216,000) | 128,919 logic cells at PATHS = 24 | the same and 71 cells |
+| Utilization | 48% | 53.9% after placement, 55.9% on the final database (open, layout check) | 55.4% by the ECO's goal figure (open, goal of 51%) |
+| Outline aspect | height 1.6 x width | core 180.954 x 289.440 um, die 183.546 x 293.760 um (1.600) | unchanged (`make compare_frozen`) |
+| SLVT share | <= 32% of cells | 12.2% on the final database (layout check) | \- |
+| Static IR drop per rail | <= 3% | 1.63% (VDD), 1.50% (VSS) at 282.9 mW (SRAM power an estimate) | passes |
+| Signal layers | M1 to M7, every third M7 track clear | 956 reserved M7 tracks clear of routed wires; the LEF abstract leaves them clear | the ECO's abstract check passes |
+| Scan | nine chains, domains apart | 8 x 3,058 or 3,059 core_clk flops, 276 ring_clk flops; shift simulation passes on the final netlist | chain 5 four flip-flops longer; shift simulation of the ECO database passes |
+| SRAM clock lead over the bank registers | 25 to 30 ps at SS | 24.5 to 27.8 ps after the tree stage (bank 6 0.5 ps short); 14.7 to 36.6 ps on the final database, three banks outside (open, `make sram_leads`) | \- |
+| Slew, capacitance, fanout | within Liberty and SDC limits | 0 pins over; worst slew 298.8 ps against 320 ps | 0 pins over |
+| Routing, DRC, LVS | no violation | router 0, DRC deck 0 (114 of 570 windows read), LVS clean | pass |
+| Mutants caught | >= 85% all, >= 70% control | 30 of 30 (one more proved equivalent), 19 of 20 | pass |
+| RTL coverage | >= 90% lines and branches | 100% lines, 99.6% branches | pass |
+| Clocks, crossings, equivalence, gate-level bench | pass | pass | clocks, crossings and gate-level bench pass; equivalence undecided at 505 registers |
+| RTL against netlist | pass | 6 cycle-0 differences on `hole_data[5:0]` in the random runs (open) | pass |
 
 ## Status
 
@@ -67,91 +70,82 @@ Closed:
 - Constraints for modes `func` and `shift`, synthesis, floorplan, power grid,
   scan flip-flop replacement, placement with setup repair and scan
   stitching as make stages.
-- Placed timing at SS within the trial target of about -45 ps (r05).
-- Clock trees, routing, fill, extraction and GDS as make stages (r06), and
-  the first whole sign-off run with its figures in `runs/signoff.csv` (r07).
-- `make signoff` from a clean checkout (r08, commit af753d8): every stage
-  rebuilt to GDS, the whole `signoff` run recorded in `runs/signoff.csv`,
-  and the own checks; again in r10 (a9cae2d) with the hand-off views and
-  the abstract check, and with every own check passing.
+- Clock trees, routing, fill, extraction and GDS as make stages, and whole
+  `make signoff` runs from a clean checkout (r08, r10, r19, r20) with their
+  figures in `runs/signoff.csv`.
 - RTL freeze at fa67123 and the outline fixed at a die of 183.546 x
-  293.760 um (53,919 um2).
-- Own checks outside the sign-off command: layout check (utilization,
-  aspect, keep-outs, pin edges, macro orientation, routing layers, reserved
-  M7 tracks and their routed wires, chains, SLVT share), scan shift
-  simulation, the four-state reset run and the LEF abstract check, each
-  seen to fail on a bad input.
-- Hand-off views by `make views`: GDS, LEF abstract with the reserved M7
-  tracks clear, a timing model for each corner written in a session of its
-  own, netlist, SPEF and the SDC of both modes (run r10).
-- Sign-off `rtl`: synthesis keeps a partner for every RTL register
-  (1f885b5), and the check passed in r10 (502 of 70,693 compare points
-  rest on random cycles, as the check reports).
-- Second-review case S3: every missing number is reported at the packet
-  that brings its later count to the threshold, with a single compare of
-  that count (model tests, the bench's `holes` run, review rows V1 to V9).
-- SRAM clock pins as tree sinks with a branch and driver per bank, every
-  bank's pins 26.0 to 28.2 ps ahead of its registers at SS (r12), and 25.2
-  to 28.2 ps on the renewed netlist (r17).
-- Review of the W3 hole search by a reviewer outside both reworks (rows P1
-  to P4 of `doc/design_review.rst`). Its serious finding, a report repeated
-  after a search that wraps to the new base, is not in the RTL: the bench's
-  new wrap cases report nothing, as the model does, and the plan now states
-  the rule that the RTL applies.
-- The Murphi pipeline model follows the W3 search and its forwarding
-  register for register and found no counterexample (1,388,432 states,
-  190 s); eleven one-line faults in its W3 search or forwarding each make
-  it fail.
-- The change order's RTL patch (`eco/04_rtl.patch`), with its
-  specification, model and bench as patches: `make eco_model` passes its
-  model tests, and all 16 bench items pass on the patched RTL, with every
-  hole case at thresholds 3, 1 and 15, the threshold run and a ring reset
-  alone that keeps the threshold.
-- A review of the change order by a reviewer outside it (rows E1 to E6 of
-  `doc/design_review.rst`). E2 to E6 are fixed in the specification, model,
-  bench, plan and ECO script; E1, the W3 loop's inherited setup, is open.
-- Flow in one session: run r19 built the renewed freeze from an empty
-  folder to GDS in 3 hours 23 minutes at 12 threads (hold repaired at the
-  global route with the tree stage's 5 ps margin in 3 minutes, a detailed
-  route of 60 minutes ending clean, hold misses after extraction mended
-  first by slower threshold voltages, and the repaired nets routed in 32
-  minutes), and its whole sign-off run took 77 minutes more.
-- Routing, DRC, LVS, clocks, hold at every corner, IR and the gate-level
-  bench pass on the renewed freeze (r19; the run failed `routing`, `drc`,
-  `lvs` and `clocks` only for their stale pending rows, and `structure` for
-  six constant-output entries that no longer hold, all removed since), and
-  every own check passes on
-  its final database (layout check, scan shift through all nine chains,
-  four-state reset run, abstract check, each with its bad input). The
-  four-state run failed in r19 because Icarus could not compile the renewed
-  window unit, and passed on r19's sources once Yosys elaborated the RTL
-  for it (commit b581b95).
-- The plan itemizes all 2,884 flip-flops that the renewed freeze added, by
-  unit and register group.
+  293.760 um (53,919 um2); the freeze renewed at 0d67b98 for second-review
+  case S3 (every missing number reported, review rows V1 to V9).
+- Own checks outside the sign-off command, each seen to fail on a bad
+  input: layout check, scan shift simulation through all nine chains, the
+  four-state reset run, the LEF abstract check, and the SRAM clock leads on
+  the final database (`make sram_leads`, new in r20).
+- Hand-off views by `make views` for the frozen design and the ECO: GDS, LEF
+  abstract with the reserved M7 tracks clear, a timing model for each
+  corner written in a session of its own, netlist, SPEF and the SDC of both
+  modes (run r20 for both).
+- Flow in one session: r20 built the renewed freeze from an empty folder to
+  GDS in 3 hours 56 minutes at 12 threads (about 45 minutes of it in two
+  stopped repair attempts and one router restart), the ECO in 56 minutes,
+  and both sign-off runs in about 80 minutes more.
+- The change order: its RTL, specification, model and bench as patches in
+  `eco/` (`make eco_model`: 64 model tests; the bench's 16 items pass on the
+  patched RTL), the ECO script on the frozen routed database
+  (`eco/eco.py`: 71 cells in r20, no frozen cell moved, 128 nets routed
+  again with no violation), `make compare_frozen` (die, 534 pins and 24
+  macros unchanged, and its rejection of a moved pin), and an independent
+  review (rows E1 to E6), all fixed: E1 by timing the change order's tie
+  outputs as logic don't-cares in every repair step of the frozen flow, so
+  that the ECO read the frozen design's own worst path (-7.2 ps) where it
+  read -19.0 ps on r19's database.
+- Slew, capacitance and the clock checks pass (r20): the tied threshold's
+  fanout stages are buffered at placement and repaired as variables.
 
 Open:
 
-- Setup at SS: -2.45 ps at 2 of 51,429 endpoints in the W3 loop of bank 6
-  (r19, `slack`). The post-route repair estimated +2.6 ps and the final
-  extraction read 5.1 ps less, so its setup margin is now 10 ps, and its
-  threshold voltage swaps no longer size cells or swap pins, which a
-  repair without a reroute must not do. Not yet run.
-- Slew: 8 pins at up to 551.5 ps against 320 ps, the loads of two inverters
-  that fan the tied hole threshold out (r19, `electrical`). The resizer
-  leaves constant nets alone; detailed placement now buffers every such
-  stage with more than four loads. Not yet run through a sign-off.
-- The size is about 129,000 logic cells, not the 50,000 first planned. No
-  accepted `PATHS` value (24 to 40) reaches the plan's figure, so `PATHS` is
-  24 and the plan records the corrected planned size of about 108,000
-  cells. The locked cell ceiling is twice that, 216,000.
-- Utilization: the every-hole RTL (second-review case S3) renewed the RTL
-  freeze at 0d67b98 with 128,919 logic cells, which place at 53.8% and
-  reach 55.9% on the final database (r19) in the outline fixed at the first
-  freeze for 48%. The layout check's band of 45 to 51% stands open as
-  `layout_utilization` in `signoff/pending`, and the ECO's goal of 51% with
-  it. A rework that fitted the band (116,377 cells, 49.2%) built the
-  threshold of 3 into its structure and would have made the change order a
-  redesign, so it was not taken (run r16).
+- Setup at SS: -7.18 ps at 8 of 51,429 endpoints in bank 0's W3 loop (r20,
+  `slack`), after a post-route repair that reached -8.9 ps with the change
+  order's arcs live and stopped short of its 10 ps margin, with every cell
+  of the loop already at the fastest threshold voltage. Not yet tried:
+  useful skew at the loop's capture registers and placement of the loop's
+  cells together.
+- Hold at FF: -9.43 ps at 46 endpoints, all from the `fabric_time` inputs
+  into lane 0's arrival register (r20, `slack`). The post-route repair read
+  its constraints before the extracted parasitics, so the port budgets took
+  a reference register 14.1 ps later at FF than the extracted mean, and the
+  repair met a hold that sign-off did not see. The repair and the ECO now
+  read the constraints after the parasitics (commits dca52c2 and 044d294),
+  which on r20's repaired database reproduces sign-off's view; not yet run
+  through a whole flow.
+- `rtl`: six differences on `hole_data[5:0]` in the first cycle of the
+  random runs, whose report path register has no reset (r20); every output
+  was proved equal to the RTL, and the same netlist's equivalence with the
+  synthesized one passed. r19 passed the check with the same synthesized
+  netlist. The check run again alone on r20's database gave the same six
+  differences, so load is not the cause; the cause is not yet found.
+- The ECO's sign-off run: `slack` as above; `equiv` left 505 registers of
+  the SEC-DED read path undecided at twice the tools' time-outs, where the
+  frozen level proves every register, because the ECO netlist is compared
+  with a fresh synthesis of the patched RTL. Its `rtl` check, which proves
+  the same netlist against the patched RTL with random runs where the proof
+  is incomplete, passed. Its gate-level bench failed once (a hole report's
+  path from one random start) in a second run of the ECO's sign-off, during
+  which make's next steps removed and wrote again the patched sources that
+  it reads, and passed 24 of 24 when run again alone.
+- SRAM clock leads: 24.5 to 27.8 ps after the tree stage (bank 6 0.5 ps
+  below the band), and on the final database 14.7 to 36.6 ps with banks 0,
+  5 and 6 outside 25 to 30 ps (`make sram_leads`); the tree stage trims
+  the leads on estimates, and nothing trims them after routing. r19's final
+  database reads 16.8 to 42.0 ps. Hold at every SRAM input passes.
+- Utilization: 53.9% after placement and 55.9% on the final database (r20)
+  in the outline fixed at the first freeze for 48%; the layout check's band
+  of 45 to 51% stands open as `layout_utilization`, and the ECO's goal of
+  51% with it. A rework that fitted the band (116,377 cells, 49.2%) built
+  the threshold of 3 into its structure and would have made the change
+  order a redesign, so it was not taken (run r16).
+- The size is about 129,000 logic cells, not the 50,000 first planned; the
+  plan records the corrected planned size of about 108,000 cells, and the
+  locked ceiling is 216,000.
 - The skew unit's accumulators lose about 32 ps to clock tree variation on
   branches that share only the root (r13), and the tree was not rebuilt.
 - Left from the reviews and the pipeline model: a comment in the window
@@ -160,38 +154,11 @@ Open:
   (the pipeline model passes without it). A write to `INJECT_CONTROL` with
   bit 3 at 0 disarms a pending injection in the RTL but not in the
   reference model, and the specification leaves that case open.
-- Mutant survivors: r19's draw left two in the window unit's W3 run ends
-  (`rtl/rrt_window.sv` lines 766 and 71). Two new cases of the `holes` run
-  (a first run ending at bitmap index 122, and 41 holes whose bound search
-  wraps to index 40) catch both in the same draw since commit 13af8db
-  (mutant check on that commit with 2 jobs: 29 of 30 caught, one proved
-  equivalent; 19 of 20 control). The one left is the verdict return's line
-  valid bit stuck at 1, which only a one-cycle internal reset shows (the
-  reset synchronizer gives at least two). Earlier draws also left the
-  injection's taken flag reset value, a bank clock gate stuck open (power
-  only), a window offset bit that the count arithmetic compensates, the
-  skew sample count's top bit and a skew clock gate enable (power only).
-- The change order ECO (`make eco`, `eco/eco.py`): on r19's final database
-  it added 73 cells (a 4-bit threshold register of scan flip-flops on a
-  `core_clk` chain, its next-state gates, a tie-high write enable, an
-  inverter from each bank's sample path register to the report, and a
-  strong buffer after each untimed stage of the tied threshold) and moved
-  no frozen cell. Its route of the 176 opened nets ended with no violation
-  in 28 minutes, after one stop of the machine's memory beside the frozen
-  sign-off run and one `DRT-1231` restart. Its final extraction reads setup
-  -19.0 ps in bank 2's W3 loop, whose cells are all SLVT already (review
-  row E1): the frozen flow times the banks' compares against the
-  threshold's tie cells, and r19's database timed with every tie output as
-  a logic don't-care reads -44.1 ps there. The frozen flow's repairs must
-  see the change order's ties that way; that change is not yet made. The
-  ECO's own sign-off run was still running when this session's results
-  were written down. Its `structure`, `bench`, `coverage`, `mutants`,
-  `gatesim` and `rtl` checks passed; `frozen` failed only on a fill
-  exception that matched no change (since removed), and `equiv` ended in
-  an error with 506 registers of the SEC-DED read path undecided, which
-  the frozen level's check had decided, with the CI run beside it (the
-  ECO configuration now doubles the tools' time-outs, not yet run). Its
-  views and own checks had not run. Release 1.0 is open.
+- Mutant survivor: the verdict return's line valid bit stuck at 1, which
+  only a one-cycle internal reset shows (the reset synchronizer gives at
+  least two); r20's draw caught 30 of 30 others.
+- Release 1.0: not made. `make release` runs both levels' sign-off with
+  the release bars; it has not run, since neither level passes.
 
 ## Building
 
@@ -206,7 +173,9 @@ make; `make model` also needs Rumur. The ASAP7 platform is read from
 | `make synth` | `build/purchase_rrt/1_synth.v` and its cell count |
 | `make place` | floorplan, grid, scan flip-flops, global placement, scan stitching, detailed placement |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees, routing, fill with extraction and final timing, `6_final.gds` |
-| `make signoff THREADS=12` | every stage to GDS, then side by side the whole `signoff` run, the own checks with the views, and the change order's ECO with its own `signoff` run, views and checks; `RECORD=1` writes `runs/signoff.csv` |
+| `make signoff THREADS=12` | every stage to GDS, the change order's ECO alone (its route takes 37 GB), then side by side the whole `signoff` run, the own checks with the views, and the ECO's own `signoff` run, views and checks; `RECORD=1` writes `runs/signoff.csv` |
+| `make release` | both levels' `signoff` runs again with the release bars, on the databases that `make signoff` built |
+| `make sram_leads`, `make sram_leads_bad` | SRAM clock leads over each bank's registers on the final database, and its rejection of a bank whose SRAM clock pins hang on the port net |
 | `make scan_shift`, `make scan_shift_bad` | scan shift simulation through all nine chains, and its rejection of a short chain |
 | `make four_state`, `make four_state_bad` | four-state Icarus reset run, and its rejection of a missing reset |
 | `make check_layout` | layout check on the placed design and its six bad-input cases |
