@@ -147,6 +147,20 @@ read that way and 227.3 ps with the constraints read after the extracted
 parasitics, which gives sign-off's figure. The repair and the ECO now read
 the constraints after the parasitics (commits dca52c2, 044d294).
 
+Both were tried on r20's databases after the run, at 6 and 4 threads,
+without a route. The repair stage on r20's routed database then read hold
+-8.3 ps before its repair (against -2.2 ps in the run) and ended with the
+following estimates, with 208 threshold voltage swaps, 43 hold swaps and
+143 hold buffers; the route of its 1,578 opened nets and the final
+extraction did not run. The ECO's edit on r20's final database read hold
+-9.5 ps, the final stage's figure, where the run's edit had read +2.2 ps.
+
+.. code-block:: text
+
+   figure          before      repaired
+   setup_wns       -21.0 ps    +1.2 ps    (change order's arcs live)
+   hold_wns        -8.3 ps     +5.0 ps
+
 The ``rtl`` check proved every output equal to the RTL, and ``equiv``
 proved the final netlist equal to the synthesized one, which is the same
 file as r19's, where ``rtl`` passed. The differences lie in the first cycle

@@ -115,7 +115,9 @@ Open:
   a reference register 14.1 ps later at FF than the extracted mean, and the
   repair met a hold that sign-off did not see. The repair and the ECO now
   read the constraints after the parasitics (commits dca52c2 and 044d294),
-  which on r20's repaired database reproduces sign-off's view; not yet run
+  which on r20's routed database reproduces sign-off's view: the repair
+  stage run again there read hold -8.3 ps and ended at +5.0 ps hold and
+  +1.2 ps setup in its estimates (not routed; record of r20). Not yet run
   through a whole flow.
 - `rtl`: six differences on `hole_data[5:0]` in the first cycle of the
   random runs, whose report path register has no reset (r20); every output
