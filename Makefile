@@ -252,7 +252,7 @@ $(BUILD_DIR)/5_3_route.spef: $(STAMP_DIR)/route_extract.sha256 | $(LOG_DIR)
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/5_3_route_extract.log
 	mv -f $@.part $@
 
-$(STAMP_DIR)/repair.sha256: $(BUILD_DIR)/5_3_route.spef flow/repair.tcl flow/free_test_inputs.tcl flow/change_order_ties.tcl $(CONSTRAINTS) FORCE
+$(STAMP_DIR)/repair.sha256: $(BUILD_DIR)/5_3_route.spef flow/repair.tcl flow/sram_trim.tcl flow/free_test_inputs.tcl flow/change_order_ties.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(REPAIR_SETTINGS))
 
 $(BUILD_DIR)/5_4_repair_global.odb: $(STAMP_DIR)/repair.sha256 | $(LOG_DIR)

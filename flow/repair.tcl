@@ -8,7 +8,8 @@
 # RCX_RULES, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, MIN_CLOCK_ROUTING_LAYER,
 # ROUTE_LAYER_ADJUSTMENTS, PORT_BUFFER, REPAIR_SLEW_MARGIN,
 # REPAIR_CAP_MARGIN, REPAIR_SETUP_MARGIN_PS, REPAIR_TNS, HOLD_MARGIN_PS,
-# REPAIR_HOLD_SWAP_SETUP_PS, REPAIR_ROUTE_ITERATIONS
+# REPAIR_HOLD_SWAP_SETUP_PS, REPAIR_ROUTE_ITERATIONS, SRAM_CLOCK_LEAD_PS,
+# SRAM_CLOCK_LEAD_AIM_PS
 
 set step       $::env(REPAIR_STEP)
 set start_time [clock milliseconds]
@@ -239,6 +240,20 @@ foreach net [$block getNets] {
 # with a segmentation fault (run r13).
 global_route -start_incremental
 
+# SRAM clock leads on the extracted routing, by threshold voltage swaps of
+# the branch cells, before any timing repair reads the SRAM paths
+source flow/sram_trim.tcl
+set step_start [clock milliseconds]
+set sram_trim_swaps [sram_trim::trim $::env(REPORT_DIR)/repair_sram_leads.rpt]
+# The swaps leave the resizer's parasitics in a state that repair_timing
+# refuses (EST-0104, tried on run r20's routed database), so the estimate
+# and the extraction are read again.
+if {$sram_trim_swaps > 0} {
+  read_extracted_parasitics
+}
+set sram_trim_seconds [elapsed $step_start]
+set figures_trimmed [figures]
+
 # =============================================================================
 # Threshold voltage swaps
 # =============================================================================
@@ -368,16 +383,19 @@ close $handle
 if {[clean $figures_swapped] && $route_markers == 0} {
   write_db $::env(OUT_DB)
   set report [open $::env(REPORT_DIR)/repair.rpt w]
-  puts $report [format "%-24s %16s %16s" figure before swapped]
+  puts $report [format "%-24s %16s %16s %16s" figure before trimmed swapped]
   foreach {name value} $figures_before {
-    puts $report [format "%-24s %16s %16s" $name $value [dict get $figures_swapped $name]]
+    puts $report [format "%-24s %16s %16s %16s" $name $value [dict get $figures_trimmed $name] \
+                    [dict get $figures_swapped $name]]
   }
   puts $report ""
+  puts $report [format "%-24s %d" sram_trim_swaps $sram_trim_swaps]
   puts $report [format "%-24s %d" cells_swapped $swapped_insts]
   puts $report [format "%-24s %d in %d rounds" hold_swaps $hold_swaps $hold_rounds]
   puts $report [format "%-24s %d" route_markers $route_markers]
   puts $report [format "%-24s %d" obstruction_markers $obstruction_markers]
   puts $report [format "%-24s %d" nets_rerouted 0]
+  puts $report [format "%-24s %s s" sram_trim $sram_trim_seconds]
   puts $report [format "%-24s %s s" vt_swap $swap_seconds]
   puts $report [format "%-24s %s s" vt_swap_hold $hold_swap_seconds]
   puts $report [format "%-24s %s s" repair_stage [elapsed $start_time]]
@@ -480,6 +498,15 @@ set figures_repaired [figures]
 # cells are legalized, so that no routed cell moves, and is given its old
 # status back afterwards.
 
+# A cell that changed only its threshold voltage keeps its place and
+# wires: the kit's three flavors of a cell differ in their implant layers
+# alone, so the trim and swaps above, and the swaps of repair_timing,
+# open no net.
+proc vt_base {master_name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master_name "" base
+  return $base
+}
+
 set changed_insts {}
 set locked_insts {}
 foreach inst [$block getInsts] {
@@ -489,7 +516,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $placed_before $name] master_name x y status
-  if {[[$inst getMaster] getName] ne $master_name} {
+  if {[vt_base [[$inst getMaster] getName]] ne [vt_base $master_name]} {
     lappend changed_insts $inst
   } elseif {$status eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -583,18 +610,20 @@ write_db $::env(OUT_DB)
 # extracts the repaired routing again.
 
 set report [open $::env(REPORT_DIR)/repair.rpt w]
-puts $report [format "%-24s %16s %16s %16s" figure before swapped repaired]
+puts $report [format "%-24s %16s %16s %16s %16s" figure before trimmed swapped repaired]
 foreach {name value} $figures_before {
-  puts $report [format "%-24s %16s %16s %16s" $name $value [dict get $figures_swapped $name] \
-                  [dict get $figures_repaired $name]]
+  puts $report [format "%-24s %16s %16s %16s %16s" $name $value [dict get $figures_trimmed $name] \
+                  [dict get $figures_swapped $name] [dict get $figures_repaired $name]]
 }
 puts $report ""
+puts $report [format "%-24s %d" sram_trim_swaps $sram_trim_swaps]
 puts $report [format "%-24s %d" cells_swapped $swapped_insts]
 puts $report [format "%-24s %d in %d rounds" hold_swaps $hold_swaps $hold_rounds]
 puts $report [format "%-24s %s" buffered_ports [expr {[llength $buffered_ports] ? $buffered_ports : "none"}]]
 puts $report [format "%-24s %d" cells_changed [llength $changed_insts]]
 puts $report [format "%-24s %d" nets_rerouted [dict size $reroute_nets]]
 puts $report [format "%-24s %d" nets_from_violations $violation_nets]
+puts $report [format "%-24s %s s" sram_trim $sram_trim_seconds]
 puts $report [format "%-24s %s s" repair_design $design_seconds]
 puts $report [format "%-24s %s s" repair_setup $setup_seconds]
 puts $report [format "%-24s %s" setup_repair_error [expr {$setup_error eq "" ? "none" : [string map {"\n" " "} $setup_error]}]]
