@@ -456,7 +456,7 @@ scan_shift_bad: $(BUILD_DIR)/3_scan_chains.odb | $(LIB_TYPICAL)
 # Four-state reset simulation
 # ============================================================================
 
-.PHONY: four_state four_state_bad
+.PHONY: four_state four_state_bad four_state_path_bad
 
 # Icarus, with every register and memory starting unknown
 four_state:
@@ -465,6 +465,11 @@ four_state:
 # The simulation must fail on an RTL copy whose hole queue has no reset
 four_state_bad:
 	scripts/four_state.sh --bad tests/cases/four_state_no_reset.sed hole_valid $(BUILD_DIR)/four_state_bad
+
+# ... and on a copy whose hole report path register has a reset, as the
+# path field must be unknown before the first report
+four_state_path_bad:
+	scripts/four_state.sh --bad tests/cases/four_state_path_reset.sed 'hole_data[5:0]' $(BUILD_DIR)/four_state_path_bad
 
 # ============================================================================
 # Continuous integration
@@ -598,6 +603,7 @@ own_checks:
 	$(CHECK_MAKE) scan_shift_bad || echo "scan_shift_bad" >> $(SIGNOFF_FAILED)
 	$(CHECK_MAKE) four_state || echo "four_state" >> $(SIGNOFF_FAILED)
 	$(CHECK_MAKE) four_state_bad || echo "four_state_bad" >> $(SIGNOFF_FAILED)
+	$(CHECK_MAKE) four_state_path_bad || echo "four_state_path_bad" >> $(SIGNOFF_FAILED)
 	$(CHECK_MAKE) frozen_views || echo "views" >> $(SIGNOFF_FAILED)
 	$(CHECK_MAKE) check_abstract || echo "check_abstract" >> $(SIGNOFF_FAILED)
 	$(CHECK_MAKE) check_abstract_bad || echo "check_abstract_bad" >> $(SIGNOFF_FAILED)

@@ -5,6 +5,11 @@
 #
 # scripts/four_state.sh WORK
 # scripts/four_state.sh --bad SED_SCRIPT SIGNAL WORK
+#
+# With --bad the run is made on an RTL copy edited by SED_SCRIPT and must
+# fail on SIGNAL: unknown where a reset was taken away, or known where the
+# bench expects it unknown (the hole report's path field before the first
+# report).
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -100,11 +105,11 @@ if [ -z "$bad_script" ]; then
 fi
 
 if [ "$passed" -eq 1 ]; then
-    echo "four_state: accepted an RTL copy whose $bad_signal has no reset" >&2
+    echo "four_state: accepted the RTL copy made by $bad_script ($bad_signal)" >&2
     exit 1
 fi
-if ! grep -q "^FOUR-STATE FAIL.*: $bad_signal is" "$work/run.log"; then
+if ! grep "^FOUR-STATE FAIL" "$work/run.log" | grep -qF ": $bad_signal is"; then
     echo "four_state: the RTL copy failed for another reason, see $work/run.log" >&2
     exit 1
 fi
-echo "four_state: unknown $bad_signal found as expected"
+echo "four_state: the RTL copy made by $bad_script failed on $bad_signal as expected"

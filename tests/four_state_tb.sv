@@ -144,6 +144,8 @@ module four_state_tb;
   // ==========================================================================
 
   int core_checks = 0;
+  int path_unknown_checks = 0;
+  logic hole_seen = 1'b0;
   int ring_checks = 0;
   int verdicts    = 0;
   int holes       = 0;
@@ -164,6 +166,17 @@ module four_state_tb;
       if (verdict1_valid && $isunknown(verdict1_data)) fail($sformatf("verdict1_data is %h", verdict1_data));
       if (hole_valid && $isunknown(hole_data))         fail($sformatf("hole_data is %h", hole_data));
       if (skew_valid && $isunknown(skew_data))         fail($sformatf("skew_data is %h", skew_data));
+      // The report register has no reset, as its word is read only under
+      // hole_valid, and the path field that it holds in bits 5:0 is
+      // unknown from power-up until the first report. The sign-off rtl
+      // check's random runs compare the final netlist with this unknown
+      // in cycle 0.
+      if (hole_valid) hole_seen = 1'b1;
+      if (!hole_seen) begin
+        if (hole_data[5:0] !== 6'bxxxxxx)
+          fail($sformatf("hole_data[5:0] is %b before the first report", hole_data[5:0]));
+        path_unknown_checks++;
+      end
       core_checks++;
       verdicts += int'(verdict0_valid) + int'(verdict1_valid);
       holes    += int'(hole_valid && hole_ready);
@@ -406,6 +419,9 @@ module four_state_tb;
     $display("%0d core and %0d ring cycles judged", core_checks, ring_checks);
     $display("%0d descriptors, %0d verdicts, %0d hole reports, %0d skew messages, %0d ring frames",
              transfers, verdicts, holes, messages, frames_seen);
+    if (path_unknown_checks == 0)
+      fail("hole_data[5:0] never judged before the first report");
+    $display("%0d core cycles with hole_data[5:0] unknown before the first report", path_unknown_checks);
     $display("FOUR-STATE PASS");
     $finish;
   end
