@@ -537,8 +537,13 @@ signoff: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final_shift.rpt
 # what failed in the same file.
 .PHONY: signoff_command own_checks eco_build eco_signoff
 
+# Both sign-off runs at 12 jobs each, beside the own checks, took the
+# machine to 48.2 GB and the ECO's run was killed for memory (run r21), so
+# each runs at most SIGNOFF_JOBS checks at a time.
+SIGNOFF_JOBS ?= 6
+
 signoff_command:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
 	  > $(LOG_DIR)/signoff.log 2>&1 || echo "signoff run" >> $(SIGNOFF_FAILED)
 	tail -1 $(LOG_DIR)/signoff.log
 	tail -1 $(LOG_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || echo "signoff verdict" >> $(SIGNOFF_FAILED)
@@ -552,7 +557,7 @@ eco_build:
 	$(CHECK_MAKE) eco || echo "eco" >> $(SIGNOFF_FAILED)
 
 eco_signoff:
-	signoff run signoff/purchase_rrt_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	signoff run signoff/purchase_rrt_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(if $(filter 1,$(RECORD)),--record) \
 	  > $(LOG_DIR)/signoff_eco.log 2>&1 || echo "signoff run eco" >> $(SIGNOFF_FAILED)
 	tail -1 $(LOG_DIR)/signoff_eco.log
 	tail -1 $(LOG_DIR)/signoff_eco.log | grep -q "^SIGNOFF PASS" || echo "signoff verdict eco" >> $(SIGNOFF_FAILED)

@@ -139,7 +139,8 @@ Open:
   4; its `rtl` check, which proves the same netlist against the patched
   RTL with random runs where the proof is incomplete, passes. The run was
   started again alone on r21's build. `make signoff` still runs both
-  sign-off runs side by side; that the memory allows it is not settled.
+  sign-off runs side by side, now at six checks at a time each
+  (`SIGNOFF_JOBS`, commit after r21), which no whole run has tried yet.
 - Utilization: 53.9% after placement and 55.9% on the final database (r21)
   in the outline fixed at the first freeze for 48%; the layout check's band
   of 45 to 51% stands open as `layout_utilization`, and the ECO's goal of
