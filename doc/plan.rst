@@ -630,7 +630,18 @@ guides instead, as the resizer does by default on a routed design,
 ``repair_design`` stopped with ``RSZ-0074`` on a net whose guides did not
 form a tree from its driver (run r13).
 
-First, setup is repaired by threshold voltage swaps alone, with 5 ps of
+First, each bank's SRAM clock lead is trimmed on the extracted routing.
+The tree stage sets the leads on placement estimates, and the extraction
+moves the registers and the SRAM pins by different amounts in each bank
+(run r20: 24.5 to 27.8 ps after the tree stage, 14.7 to 36.6 ps on the
+final database). The branch cells (delay stages, driver and leaves) move
+one at a time to a faster or slower threshold voltage, each step the move
+that brings the lead nearest 27.5 ps, until the lead is within 26.5 to
+28.5 ps or no move brings it nearer. No wire changes. In run r21 five
+swaps took the leads to 26.6 to 28.7 ps, and the final database reads
+26.2 to 28.8 ps.
+
+Then setup is repaired by threshold voltage swaps alone, with 5 ps of
 margin. A cell of another threshold voltage has the same layout, so a swap
 needs no new wires. When setup, hold, slew and capacitance are then all
 met, the stage ends without touching a wire.
@@ -645,7 +656,9 @@ Otherwise the second step repairs what the swaps left, in this order:
   and FF, ``scan_en`` and ``test_mode`` left free as after the clock tree.
 
 Cells that repair left alone are locked while the new and resized cells are
-legalized, so no routed cell moves. The wires of every net whose pins
+legalized, so no routed cell moves. A cell that changed only its threshold
+voltage counts as left alone, since the kit's flavors of a cell differ only
+in their implant layers. The wires of every net whose pins
 changed, or that touches a new, resized or moved cell, or that the detailed
 route reported in a violation, are removed, and incremental global routing
 routes those nets again. The detailed route of those nets runs in a session
