@@ -113,8 +113,9 @@ Clock         Period    Pin             Insertion at SS (mean, range, skew)  Ins
 
 The ``core_clk`` tree has 24,467 register sinks and the ``ring_clk`` tree
 278. The SRAM clock pins of each bank arrive 24.5 to 27.8 ps before the
-bank's registers at SS after the tree stage (run r20), and 14.7 to 36.6 ps
-on the final database (``make sram_leads``). On run r20's final database
+bank's registers at SS after the tree stage (run r20; r21 the same), and,
+after the post-route repair's trim, 26.2 to 28.8 ps on the final database
+of run r21 (``make sram_leads``). On run r20's final database
 the sign-off command gives a ``core_clk`` latency of 386.8 ps at SS, 297.2
 ps at TT and 246.4 ps at FF, with 67.0 ps of skew, and a ``ring_clk``
 latency of 178.9 ps at SS. The chip's own tree must allow for this
@@ -304,26 +305,25 @@ every port.
 
 The block is not signed off. The misses that stand in the pending list of
 the sign-off configuration are given in the following table, from the
-whole sign-off run of run r20 (renewed freeze, commit ab03ea2).
+whole sign-off run of run r21 (commit 25a2759).
 
 ======================  ==========================================================================
 Item                    Miss
 ======================  ==========================================================================
-``slack``               Setup -7.18 ps at SS in ``func`` at 8 of 51,429 endpoints (19.9 ps in all),
-                        in the W3 loop of bank 0. Hold -9.43 ps at FF (46 endpoints) and -1.45 ps
-                        at TT from the ``fabric_time`` inputs into lane 0's arrival register.
+``slack``               Setup -5.64 ps at SS in ``func`` at 9 of 51,429 endpoints (20.0 ps in all),
+                        in the W3 loop of bank 0. Hold is met at every corner (+2.6 ps at FF).
 ``rtl``                 Six differences on ``hole_data[5:0]`` in the first cycle of the check's
-                        random runs; every output is proved equal to the RTL.
+                        random runs, where the RTL's register is still unknown; every output is
+                        proved equal to the RTL. Listed as a fault of the tool.
 ``layout_utilization``  53.9% after placement and 55.9% on the final database, against the band
                         of 45 to 51% around the specification's 48%.
 ======================  ==========================================================================
 
-Routing, DRC, LVS, clocks, slew and capacitance, IR, equivalence and the
-gate-level bench passed in r20. The SRAM clock leads on the final database
-are 14.7 to 36.6 ps, three banks outside the plan's 25 to 30 ps, with hold
-met at every SRAM input. The post-route repair now reads its constraints
-after the extracted parasitics, which is the cause found for the hold
-misses; that change has not yet run through a whole sign-off.
+Routing, DRC, LVS, clocks, slew and capacitance, IR (1.63% on VDD, 1.50% on
+VSS), equivalence and the gate-level bench passed in r21, and the SRAM
+clock leads on the final database are within the plan's 25 to 30 ps. The
+clock latencies and IR figures above are r20's; r21's sign-off reads a
+``core_clk`` latency of 385.9 ps at SS with 67.1 ps of skew.
 
 The change order is built by ``make eco`` as an ECO on the frozen final
 database (*Purchase-RRT reassembly tracker: plan*, section 11). Its sign-off
@@ -337,4 +337,8 @@ hold misses (-7.24 ps, -9.68 ps); its sign-off run failed ``slack`` as the
 frozen level did, and its equivalence check left 505 registers undecided
 against a fresh synthesis of the patched RTL, while its ``rtl`` check
 passed. The views of both levels were built from their final databases
-and passed the abstract check.
+and passed the abstract check. In run r21 the ECO again added 71 cells,
+moved none and routed 128 nets with no violation, and read the frozen
+design's setup miss (-5.6 ps) and hold (+2.6 ps at FF); its sign-off run
+was killed for memory beside the frozen level's, with ``equiv`` (508
+registers undecided) and ``slack`` open among the checks it had finished.
