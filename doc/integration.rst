@@ -340,5 +340,7 @@ passed. The views of both levels were built from their final databases
 and passed the abstract check. In run r21 the ECO again added 71 cells,
 moved none and routed 128 nets with no violation, and read the frozen
 design's setup miss (-5.6 ps) and hold (+2.6 ps at FF); its sign-off run
-was killed for memory beside the frozen level's, with ``equiv`` (508
-registers undecided) and ``slack`` open among the checks it had finished.
+was killed for memory beside the frozen level's and, run again alone on
+the same build, ended open on ``equiv`` (508 registers undecided),
+``slack`` (the frozen design's path) and the utilization goal, with 26
+checks passed.

@@ -116,10 +116,14 @@ was killed by the kernel's out-of-memory handler when the machine reached
 48.2 GB (its runner held 15.4 GB), after 24 of its checks had passed and
 with ``equiv`` (508 registers of the SEC-DED read path undecided) and
 ``slack`` (-5.55 ps, the frozen design's path) open. It was started again
-alone on the same build; its result is not in this record. On r20's ECO
+alone on the same build and ended as follows. On r20's ECO
 database, ``equiv`` at patience 4 still left 505 registers undecided after
 42 minutes.
 
-``runs/signoff.csv`` holds the frozen level's figures from this run; its
-``purchase_rrt_eco`` rows are still those of r20, as the ECO's run of r21
-wrote none.
+.. code-block:: text
+
+   SIGNOFF OPEN purchase_rrt_eco (not signed off): 26 passed; open: equiv, slack, goals;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+
+``runs/signoff.csv`` holds both levels' figures from this run.

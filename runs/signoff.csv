@@ -16,17 +16,17 @@ purchase_rrt,timed_endpoints,103389
 purchase_rrt,wire_length_um,1.10734e+06
 purchase_rrt_eco,bench_cycles,12159
 purchase_rrt_eco,bench_descriptors_per_cycle,1.8781
-purchase_rrt_eco,cell_area_um2,22255.2
+purchase_rrt_eco,cell_area_um2,22254.2
 purchase_rrt_eco,core_area_um2,52375.3
 purchase_rrt_eco,die_area_um2,53918.5
-purchase_rrt_eco,eco_utilization_pct,55.3643
+purchase_rrt_eco,eco_utilization_pct,55.3623
 purchase_rrt_eco,excepted_endpoints,596
 purchase_rrt_eco,exceptions,10
-purchase_rrt_eco,hold_slack_ns,-0.009678
+purchase_rrt_eco,hold_slack_ns,0.00191
 purchase_rrt_eco,max_delays_ns,0.888
 purchase_rrt_eco,period_ns,0.888
-purchase_rrt_eco,power_mw,282.91
-purchase_rrt_eco,setup_slack_ns,-0.007236
+purchase_rrt_eco,power_mw,282.917
+purchase_rrt_eco,setup_slack_ns,-0.005552
 purchase_rrt_eco,synth_cells,137254
 purchase_rrt_eco,timed_endpoints,103429
-purchase_rrt_eco,wire_length_um,1.11008e+06
+purchase_rrt_eco,wire_length_um,1.11006e+06

@@ -27,34 +27,34 @@ corner, and routing, DRC, LVS, clocks, slew and capacitance, IR,
 equivalence, the gate-level bench and every own check pass, the SRAM
 clock leads among them. The ECO (71 cells, no frozen cell moved) reads the
 frozen design's own worst path; its sign-off run in r21 was killed for
-memory beside the frozen level's, with `equiv` (508 registers undecided)
-and `slack` open, and was started again alone.
+memory beside the frozen level's and, run again alone on the same build,
+ended in `SIGNOFF OPEN` with 26 checks passed and `equiv` (508 registers
+undecided), `slack` (the frozen path) and the utilization goal open.
 
 ## Targets and results
 
 The table gives each target of the specification against run r21 (record
 `runs/r21_sram_trim_after_route.rst`, commit 25a2759), from the `signoff`
 command unless the row says otherwise; the ECO column is the change
-order's level, from r21's ECO build and the checks that its killed
-sign-off run had finished, or from r20 where it says so (the ECO's rows
-of `runs/signoff.csv` are r20's).
+order's level, from r21's ECO sign-off run made again alone on the
+same build.
 
 | Target | Specification | Frozen design | ECO |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS -5.64 ps at 9 of 51,429 endpoints (TNS -20.0 ps), bank 0's W3 loop (open); +132.0 ps at FF | -5.55 ps at 9 endpoints, the same path (open) |
-| Hold at FF, TT and SS, 8 ps uncertainty | >= 0 | +2.6 ps at FF, +7.7 ps at TT, +12.8 ps at SS | +2.6 ps at FF by the ECO's own timing (its sign-off timing was not reached in r21) |
+| Hold at FF, TT and SS, 8 ps uncertainty | >= 0 | +2.6 ps at FF, +7.7 ps at TT, +12.8 ps at SS | met at every corner |
 | Sustained throughput, uniform flows | >= 1.75 per cycle | 1.878 per cycle | 1.878 per cycle |
 | Verdict latency without contention | <= 8 cycles | 7 cycles, checked on every verdict | 7 cycles |
 | Size | about 50,000 cells, corrected to about 108,000 in the plan (ceiling 216,000) | 128,919 logic cells at PATHS = 24 | the same and 71 cells |
 | Utilization | 48% | 53.9% after placement, 55.9% on the final database (open, layout check) | 55.4% by the ECO's goal figure (open, goal of 51%) |
 | Outline aspect | height 1.6 x width | core 180.954 x 289.440 um, die 183.546 x 293.760 um (1.600) | unchanged (`make compare_frozen`) |
 | SLVT share | <= 32% of cells | 12.2% on the final database (layout check) | \- |
-| Static IR drop per rail | <= 3% | 1.63% (VDD), 1.50% (VSS) at 282.9 mW (SRAM power an estimate) | passes (r20); not reached in r21 |
+| Static IR drop per rail | <= 3% | 1.63% (VDD), 1.50% (VSS) at 282.9 mW (SRAM power an estimate) | passes |
 | Signal layers | M1 to M7, every third M7 track clear | 956 reserved M7 tracks clear of routed wires; the LEF abstract leaves them clear | the ECO's abstract check passes |
 | Scan | nine chains, domains apart | 8 x 3,058 or 3,059 core_clk flops, 276 ring_clk flops; shift simulation passes on the final netlist | chain 5 four flip-flops longer; shift simulation of the ECO database passes |
 | SRAM clock lead over the bank registers | 25 to 30 ps at SS | 24.5 to 27.8 ps after the tree stage (bank 6 0.5 ps short), trimmed after routing; 26.2 to 28.8 ps on the final database (`make sram_leads`) | \- |
 | Slew, capacitance, fanout | within Liberty and SDC limits | 0 pins over; worst slew 298.8 ps against 320 ps | 0 pins over |
-| Routing, DRC, LVS | no violation | router 0, DRC deck 0, LVS clean | router 0; DRC and LVS pass (the routing check not reached in r21) |
+| Routing, DRC, LVS | no violation | router 0, DRC deck 0, LVS clean | pass |
 | Mutants caught | >= 85% all, >= 70% control | 30 of 30 (one more proved equivalent), 19 of 20 | pass |
 | RTL coverage | >= 90% lines and branches | 100% lines, 99.6% branches | pass |
 | Clocks, crossings, equivalence, gate-level bench | pass | pass | clocks, crossings and gate-level bench pass; equivalence undecided at 508 registers (open) |
@@ -137,8 +137,9 @@ Open:
   compares the ECO netlist with a fresh synthesis of the patched RTL and
   left 505 registers undecided on r20's ECO database at patience 2 and at
   4; its `rtl` check, which proves the same netlist against the patched
-  RTL with random runs where the proof is incomplete, passes. The run was
-  started again alone on r21's build. `make signoff` still runs both
+  RTL with random runs where the proof is incomplete, passes. Run again
+  alone on r21's build, the ECO's sign-off ended in `SIGNOFF OPEN`: 26
+  checks passed, `equiv`, `slack` and the utilization goal open. `make signoff` still runs both
   sign-off runs side by side, now at six checks at a time each
   (`SIGNOFF_JOBS`, commit after r21), which no whole run has tried yet.
 - Utilization: 53.9% after placement and 55.9% on the final database (r21)
