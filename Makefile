@@ -194,11 +194,12 @@ picture_final: $(BUILD_DIR)/6_final.odb
 # Clock tree, routing and final
 # ============================================================================
 
-.PHONY: cts route repair final gds
+.PHONY: cts route repair trim final gds
 
 cts:    $(BUILD_DIR)/5_1_cts.odb
 route:  $(BUILD_DIR)/5_route.odb
 repair: $(BUILD_DIR)/5_4_repair.odb
+trim:   $(BUILD_DIR)/5_5_clock_trim.odb
 final: $(BUILD_DIR)/6_final.odb $(REPORT_DIR)/final_shift.rpt
 gds:   $(BUILD_DIR)/6_final.gds
 
@@ -214,7 +215,9 @@ ROUTE_SETTINGS   := $(BACKEND_SETTINGS) PORT_BUFFER REPAIR_SLEW_MARGIN REPAIR_CA
 REPAIR_SETTINGS  := $(ROUTE_SETTINGS) ROUTE_ITERATIONS REPAIR_SETUP_MARGIN_PS REPAIR_HOLD_SWAP_SETUP_PS \
                     REPAIR_ROUTE_ITERATIONS
 
-export $(REPAIR_SETTINGS) $(GDS_SETTINGS)
+TRIM_SETTINGS    := $(BACKEND_SETTINGS) CLOCK_TRIM_SETUP_PS CLOCK_TRIM_SWAPS
+
+export $(REPAIR_SETTINGS) $(TRIM_SETTINGS) $(GDS_SETTINGS)
 
 $(STAMP_DIR)/cts.sha256: $(BUILD_DIR)/4_place_detail.odb flow/cts.tcl flow/change_order_ties.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(BACKEND_SETTINGS))
@@ -280,12 +283,32 @@ $(BUILD_DIR)/5_4_repair.odb: $(STAMP_DIR)/repair_route.sha256 | $(LOG_DIR)
 	done; exit 3
 	mv -f $@.part $@
 
+# The last setup misses by threshold voltage swaps on the clock branches of
+# the rerouted database, which change no wire: extraction in a session of its
+# own, then the trim
+$(STAMP_DIR)/trim_extract.sha256: $(BUILD_DIR)/5_4_repair.odb flow/repair.tcl FORCE
+	$(call write_stamp,$(BACKEND_SETTINGS))
+
+$(BUILD_DIR)/5_5_repair.spef: $(STAMP_DIR)/trim_extract.sha256 | $(LOG_DIR)
+	REPAIR_STEP=extract IN_DB='$(BUILD_DIR)/5_4_repair.odb' OUT_SPEF='$@.part' \
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/5_5_repair_extract.log
+	mv -f $@.part $@
+
+$(STAMP_DIR)/clock_trim.sha256: $(BUILD_DIR)/5_5_repair.spef flow/clock_trim.tcl flow/sram_trim.tcl \
+                                flow/free_test_inputs.tcl flow/change_order_ties.tcl $(CONSTRAINTS) FORCE
+	$(call write_stamp,$(TRIM_SETTINGS))
+
+$(BUILD_DIR)/5_5_clock_trim.odb: $(STAMP_DIR)/clock_trim.sha256 | $(LOG_DIR)
+	IN_DB='$(BUILD_DIR)/5_4_repair.odb' IN_SPEF='$(BUILD_DIR)/5_5_repair.spef' OUT_DB='$@.part' \
+	$(OPENROAD) flow/clock_trim.tcl 2>&1 | tee $(LOG_DIR)/5_5_clock_trim.log
+	mv -f $@.part $@
+
 # Fill, the final database with its DEF and SPEF, and func timing and IR
-$(STAMP_DIR)/final.sha256: $(BUILD_DIR)/5_4_repair.odb flow/finish.tcl $(CONSTRAINTS) FORCE
+$(STAMP_DIR)/final.sha256: $(BUILD_DIR)/5_5_clock_trim.odb flow/finish.tcl $(CONSTRAINTS) FORCE
 	$(call write_stamp,$(BACKEND_SETTINGS))
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sha256 | $(LOG_DIR)
-	FINAL_STEP=fill IN_DB='$(BUILD_DIR)/5_4_repair.odb' OUT_DB='$@.part' \
+	FINAL_STEP=fill IN_DB='$(BUILD_DIR)/5_5_clock_trim.odb' OUT_DB='$@.part' \
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
 	mv -f $@.part $@
 
@@ -518,7 +541,8 @@ SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
 # Without these, a sub-make in run r08 rebuilt the stages from synthesis on.
 STAGE_RESULTS  := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_floorplan.odb 3_place_global.odb \
                   3_scan_chains.odb 4_place_detail.odb 5_1_cts.odb 5_2_route_global.odb \
-                  5_route.odb 5_3_route.spef 5_4_repair_global.odb 5_4_repair.odb 6_final.odb 6_final.gds
+                  5_route.odb 5_3_route.spef 5_4_repair_global.odb 5_4_repair.odb \
+                  5_5_repair.spef 5_5_clock_trim.odb 6_final.odb 6_final.gds
 CHECK_MAKE     := $(MAKE) $(foreach result,$(STAGE_RESULTS),-o $(BUILD_DIR)/$(result))
 
 signoff: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final_shift.rpt

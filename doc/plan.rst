@@ -666,8 +666,23 @@ of its own. It can stop with ``DRT-1231`` on a pin of a routed net that the
 repair left alone (run r15). The wires of that net are then removed too,
 and the route starts again in a new session, five times at most. Its first pass sweeps the whole die even when few nets are
 open, about half an hour at this size (run r12), which is why the repair at
-global routing aims to leave this step nothing to do. The final stage then
-fills and extracts the layout again.
+global routing aims to leave this step nothing to do.
+
+Last, the rerouted design is extracted again and what setup still misses
+is mended on the clock alone (``flow/clock_trim.tcl``). In run r21 setup
+missed by 5.6 ps at SS after the reroute, where the repair's estimate
+before it had read +1.2 ps, on a path in bank 0's W3 loop whose cells were
+all at SLVT already; its launch register's clock arrived 59.6 ps after the
+capture register's through two branches of the bank's gated tree. For each
+path that misses the trim's aim of 2 ps, every clock tree cell that only
+the launch clock passes may move to the next faster threshold voltage and
+every one that only the capture clock passes to the next slower one. Each
+round tries all such moves, keeps the one that gives the best worst setup
+slack at SS and FF, and refuses any that takes the worst hold slack below
+5 ps (or lower than it is, where it is below already) or an SRAM lead out
+of 25 to 30 ps. The SRAM branch cells stay the SRAM trim's. As no wire
+changes, the extraction stays valid and no route follows. The final stage
+then fills and extracts the layout again.
 
 8.8 Hand-off views
 ------------------

@@ -218,6 +218,13 @@ REPAIR_HOLD_SWAP_SETUP_PS := 30
 # left by the full route
 REPAIR_ROUTE_ITERATIONS := 20
 
+# The clock branch trim on the rerouted database (flow/clock_trim.tcl): the
+# setup slack it aims at at SS, in ps, and its most swaps. The final stage's
+# extraction is the same as the trim's, since no wire changes, and in run
+# r21 its slack equalled sign-off's (-5.6 ps), so 2 ps is left for rounding.
+CLOCK_TRIM_SETUP_PS     := 2
+CLOCK_TRIM_SWAPS        := 12
+
 RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS                := $(foreach flavor,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 # The fakeregfile macros have no layout in the kit and stay empty in the GDS.
