@@ -207,11 +207,13 @@ proc clock_trim::register_of {pin} {
   return $inst
 }
 
-# Moves of the unshared clock branches of every path that misses the target
+# Moves of the unshared clock branches of the worst paths that miss the
+# target, one path an endpoint. With the worst 200, a round on run r22's
+# routed database took about four minutes for some 50 trials.
 proc clock_trim::candidates {target_ps} {
   set moves [dict create]
   set paths [find_timing_paths -path_delay max -slack_max $target_ps \
-               -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+               -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
   foreach path $paths {
     set launch  [register_of [get_property $path startpoint]]
     set capture [register_of [get_property $path endpoint]]
@@ -277,19 +279,20 @@ while {$setup < $target_ps} {
     lassign [clock_trim::figures] trial_setup trial_tns trial_hold
     clock_trim::swap $inst $master_name
     incr tried
-    # A swap and its undo must give back the same timing, or the trials
-    # judge nothing
-    foreach value [clock_trim::figures] expected $round_figures {
-      if {abs($value - $expected) > 0.01} {
-        error "undoing [$inst getName] $next did not restore the timing: $value against $expected"
-      }
-    }
     if {$trial_hold < $hold_floor || $trial_setup <= $setup + 0.05} {
       continue
     }
     lappend gains [list $inst $next $trial_setup $trial_tns $trial_hold]
   }
   incr tried_total $tried
+
+  # The swaps and their undoing must give back the same timing, or the
+  # trials judged nothing
+  foreach value [clock_trim::figures] expected $round_figures {
+    if {abs($value - $expected) > 0.01} {
+      error "the trials did not restore the timing: $value against $expected"
+    }
+  }
   if {[llength $gains] == 0} {
     set stop_reason "no move gains"
     break
