@@ -303,27 +303,16 @@ every port.
 10. Open items
 ==============
 
-The block is not signed off. The misses that stand in the pending list of
-the sign-off configuration are given in the following table, from the
-whole sign-off run of run r21 (commit 25a2759).
-
-======================  ==========================================================================
-Item                    Miss
-======================  ==========================================================================
-``slack``               Setup -5.64 ps at SS in ``func`` at 9 of 51,429 endpoints (20.0 ps in all),
-                        in the W3 loop of bank 0. Hold is met at every corner (+2.6 ps at FF).
-``rtl``                 Six differences on ``hole_data[5:0]`` in the first cycle of the check's
-                        random runs, where the RTL's register is still unknown; every output is
-                        proved equal to the RTL. Listed as a fault of the tool.
-``layout_utilization``  53.9% after placement and 55.9% on the final database, against the band
-                        of 45 to 51% around the specification's 48%.
-======================  ==========================================================================
-
-Routing, DRC, LVS, clocks, slew and capacitance, IR (1.63% on VDD, 1.50% on
-VSS), equivalence and the gate-level bench passed in r21, and the SRAM
-clock leads on the final database are within the plan's 25 to 30 ps. The
-clock latencies and IR figures above are r20's; r21's sign-off reads a
-``core_clk`` latency of 385.9 ps at SS with 67.1 ps of skew.
+The frozen design's whole sign-off run of run r22 (commit 207aac4) ended in
+``SIGNOFF PASS`` with 28 checks passed. Setup is met at SS in ``func`` (+2.37 ps, +134.8 ps at FF) after the clock branch
+trim, and hold at every corner (+1.9 ps at FF, +7.7 ps at TT, +14.6 ps at SS). Routing, DRC, LVS, clocks, slew and
+capacitance, IR (1.63% on VDD, 1.51% on VSS at 282.9 mW), equivalence, the ``rtl`` check and the gate-level
+bench passed, and the SRAM clock leads on the final database are 26.1 to
+29.3 ps at SS, within the plan's 25 to 30 ps (``make sram_leads``). The
+clock latencies and IR figures in the sections above are r20's; r22's
+sign-off reads a ``core_clk`` latency of 386.9 ps at SS with 68.9 ps of skew. The layout check's utilization band stays
+open: 53.9% after placement and 56.0% on the final database, against
+the band of 45 to 51% around the specification's 48%.
 
 The change order is built by ``make eco`` as an ECO on the frozen final
 database (*Purchase-RRT reassembly tracker: plan*, section 11). Its sign-off
@@ -343,4 +332,10 @@ design's setup miss (-5.6 ps) and hold (+2.6 ps at FF); its sign-off run
 was killed for memory beside the frozen level's and, run again alone on
 the same build, ended open on ``equiv`` (508 registers undecided),
 ``slack`` (the frozen design's path) and the utilization goal, with 26
-checks passed.
+checks passed. In run r22 the ECO again added 71 cells, moved none and routed
+its 128 nets, and one more opened for pin access, with no violation, and its final database read setup +2.5 ps at
+SS and hold +1.4 ps at FF by the flow's own timing. Its sign-off run ended
+``SIGNOFF OPEN`` with 27 checks passed and two open, both listed in the
+pending list: ``equiv`` (506 registers of the SEC-DED read path
+undecided) and the utilization goal (55.4% against 51%). Its setup slack
+at SS is +2.52 ps and its hold slack at FF +1.4 ps.

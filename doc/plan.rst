@@ -681,8 +681,11 @@ round tries all such moves, keeps the one that gives the best worst setup
 slack at SS and FF, and refuses any that takes the worst hold slack below
 5 ps (or lower than it is, where it is below already) or an SRAM lead out
 of 25 to 30 ps. The SRAM branch cells stay the SRAM trim's. As no wire
-changes, the extraction stays valid and no route follows. The final stage
-then fills and extracts the layout again.
+changes, the extraction stays valid and no route follows. In run r22
+seven swaps, each speeding up a launch branch from LVT to SLVT, took setup
+from -5.67 to +2.37 ps with hold held at +2.00 ps, in 21 minutes, and the
+final extraction read setup +2.4 ps at SS and hold +1.9 ps at FF. The
+final stage then fills and extracts the layout again.
 
 8.8 Hand-off views
 ------------------

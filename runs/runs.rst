@@ -35,9 +35,10 @@ r18    eed607c     change order   ECO trial       -60.8     -0.86        -46.9  
 r19    460cfd4     every hole     sign-off        -2.5      -0.003       +3.6    0         0      22,235      ``r19_one_session_build.rst``
 r20    ab03ea2     every hole     sign-off        -7.2      -0.020       -9.4    0         0      22,249      ``r20_change_order_arcs.rst``
 r21    25a2759     every hole     sign-off        -5.6      -0.020       +2.6    0         0      22,248      ``r21_sram_trim_after_route.rst``
+r22    207aac4     every hole     sign-off        +2.4      0.0          +1.9    0         0      22,285      ``r22_clock_trim.rst``
 =====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
 
 Area is the standard cell area without macros (6,742 um2 for the 24 SRAMs),
-after placement for r17 and on the final database for r19, r20 and r21. The figures of
+after placement for r17 and on the final database for r19 to r22. The figures of
 r18 are placement estimates on r17's tree database.
 Synthesis slack is with ideal clocks and no wires.
