@@ -725,34 +725,42 @@ eco_model: eco_source
 # Change order ECO on the frozen database
 # ============================================================================
 #
-# The patched RTL is synthesized with the frozen settings for the
-# equivalence check. The ECO itself edits the frozen final database, routes
-# the nets that it opened, and fills and writes the GDS with the frozen
-# stage scripts.
+# The equivalence reference is the frozen synthesis with the change order
+# in place of the tie cells that held its hooks: the threshold register,
+# synthesized alone from the patched RTL with the frozen settings, its read
+# back, and each bank's sample path. A synthesis of the whole patched RTL
+# maps the SEC-DED decoders differently, and the equivalence check left
+# about 506 of their registers undecided against it (runs r19 to r22). The
+# ECO itself edits the frozen final database, routes the nets that it
+# opened, and fills and writes the GDS with the frozen stage scripts.
 
 .PHONY: eco eco_synth
 
 eco: $(ECO_DIR)/6_final.gds
 eco_synth: $(ECO_DIR)/1_synth.v
 
-ECO_RTL_FILES = $(ECO_SOURCE)/rtl/rrt_pkg.sv \
-                $(filter-out %/rrt_pkg.sv %/rrt_clock_gate.sv %/rrt_tie.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))) \
-                flow/rrt_clock_gate.v
-ECO_SYNTH_SETTINGS := $(filter-out RTL_FILES,$(SYNTH_SETTINGS))
+ECO_BLOCK_FILES = $(ECO_SOURCE)/rtl/rrt_pkg.sv $(ECO_SOURCE)/rtl/rrt_hole_threshold.sv
+ECO_SYNTH_SETTINGS := $(filter-out DESIGN RTL_FILES SYNTH_MACROS,$(SYNTH_SETTINGS))
 
 # The copy is written again on every call, so its stamp hashes the copy's
 # RTL by content
-$(STAMP_DIR)/eco_synth.sha256: eco_source flow/synth.tcl FORCE
+$(STAMP_DIR)/eco_synth.sha256: eco_source $(BUILD_DIR)/1_synth.v flow/synth.tcl eco/reference.py FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_RTL_FILES) flow/synth.tcl; \
+	@{ sha256sum $(ECO_BLOCK_FILES) $(BUILD_DIR)/1_synth.v flow/synth.tcl eco/reference.py; \
 	   printf '%s\n' $(foreach name,$(ECO_SYNTH_SETTINGS),'$(name)=$($(name))'); } > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; \
 	 else mv -f $@.next $@; echo "$(@F): inputs changed"; fi
 
 $(ECO_DIR)/1_synth.v: $(STAMP_DIR)/eco_synth.sha256 | $(LIBRARIES)
-	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
-	RTL_FILES='$(ECO_RTL_FILES)' BUILD_DIR='$(ECO_DIR)' REPORT_DIR='$(ECO_DIR)/reports' OUT_NETLIST='$@.part' \
-	yosys -q -l $(ECO_DIR)/logs/1_synth.log -c flow/synth.tcl
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs $(ECO_DIR)/threshold
+	DESIGN=rrt_hole_threshold SYNTH_MACROS=0 RTL_FILES='$(ECO_BLOCK_FILES)' \
+	BUILD_DIR='$(ECO_DIR)/threshold' REPORT_DIR='$(ECO_DIR)/threshold' OUT_NETLIST='$(ECO_DIR)/threshold/rrt_hole_threshold.v' \
+	yosys -q -l $(ECO_DIR)/logs/1_synth_threshold.log -c flow/synth.tcl
+	python3 eco/reference.py $(BUILD_DIR)/1_synth.v $(ECO_DIR)/threshold/rrt_hole_threshold.v $@.blocks
+	yosys -q -l $(ECO_DIR)/logs/1_synth.log \
+	  -p 'read_liberty -lib $(SYNTH_LIBS) $(SYNTH_MACRO_LIB); read_verilog $@.blocks' \
+	  -p 'hierarchy -check -top $(DESIGN); flatten -noscopeinfo; check -assert -mapped' \
+	  -p 'write_verilog -noattr -noexpr -nohex -nodec $@.part'
 	mv -f $@.part $@
 
 # Edits, placement of the new cells, their repair and global route

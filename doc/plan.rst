@@ -880,11 +880,12 @@ an ECO, with its RTL change kept apart as a patch.
 ====================
 
 The change order is applied to the frozen final database by ``make eco``,
-which synthesizes the patched RTL with the frozen settings for the
-equivalence check and then edits, places and routes on the frozen layout.
-The RTL patch replaces the threshold's tie cells in the register block by a
-4-bit register with reset value 3, written through the kept strobe and data
-nets, and connects each bank's report path to its sample path register.
+which builds the reference for the equivalence check and then edits, places
+and routes on the frozen layout. The RTL patch replaces the threshold's tie
+cells in the register block by a 4-bit register with reset value 3 in a
+module of its own (``rrt_hole_threshold``), written through the kept strobe
+and data nets, and connects each bank's report path to its sample path
+register.
 That register holds the path of the packet in the write-back stage for the
 skew unit, which is the stage whose hole search reports, so the banks gain
 no flip-flop.
@@ -946,6 +947,21 @@ after its edits and after its route (-7.2 ps, bank 0's W3 loop). Setup is
 repaired by threshold voltage swaps alone (``repair_timing -sequence
 vt_swap``), which keep every cell's layout and every routed net; they move
 cells towards SLVT, whose share (32% at most) the sign-off run holds.
+
+The equivalence reference is the frozen synthesis with the change order in
+place of the tie cells that held its hooks. The threshold register is
+synthesized alone from the patched RTL with the frozen settings, its
+read-back takes buffers and its write enable a tie-high cell, and each
+report path bit an inverter from the sample path flip-flop's inverted
+output (``eco/reference.py``). The tie cells were opaque to the logic
+around them, so that logic is a synthesis of the patched RTL for whatever
+the hooks carry. A synthesis of the whole patched RTL gave the same logic
+to ABC in another order, and ABC mapped the SEC-DED decoders to other XOR
+trees than the frozen netlist's. The equivalence check could not decide
+506 of their registers against it (runs r19 to r22, at patience 2 and 4),
+while against the substituted reference it proved every register of r22's
+ECO netlist in about a minute. The ECO's ``rtl`` check compares the same
+netlist with the patched RTL itself.
 
 The nets whose pins changed, and those of the new cells, lose their wires
 and are routed by the incremental global route and a detailed route in a

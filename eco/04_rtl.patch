@@ -1,5 +1,5 @@
 diff --git a/rtl/rrt_bank.sv b/rtl/rrt_bank.sv
-index 8e2f576..4a9fdc3 100644
+index 8e2f576..34433f7 100644
 --- a/rtl/rrt_bank.sv
 +++ b/rtl/rrt_bank.sv
 @@ -337,8 +337,7 @@ module rrt_bank
@@ -12,11 +12,10 @@ index 8e2f576..4a9fdc3 100644
    assign hole_valid = w3_run;
    assign hole_lane  = sample_lane;
    assign hole_row   = writeback_row;
-@@ -346,13 +345,7 @@ module rrt_bank
-   assign hole_wraps = w3_run_wraps;
+@@ -347,12 +346,7 @@ module rrt_bank
    assign hole_later = writeback_state.flow_context.count_beyond;
    assign hole_bound = writeback_state.flow_context.reported_end;
--
+ 
 -  rrt_tie #(
 -    .WIDTH (PATH_BITS),
 -    .VALUE ('0)
@@ -27,19 +26,40 @@ index 8e2f576..4a9fdc3 100644
  
    assign inject_done        = writeback_inject;
    // Check bits completed with the share of the hole fields
+diff --git a/rtl/rrt_hole_threshold.sv b/rtl/rrt_hole_threshold.sv
+new file mode 100644
+index 0000000..5a379e0
+--- /dev/null
++++ b/rtl/rrt_hole_threshold.sv
+@@ -0,0 +1,23 @@
++// ============================================================================
++// rrt_hole_threshold.sv    Hole threshold register
++// ============================================================================
++
++module rrt_hole_threshold
++  import rrt_pkg::*;
++(
++  input  logic       clock,
++  input  logic       reset,
++  input  logic       write,
++  input  logic [3:0] write_data,
++  output logic [3:0] threshold
++);
++
++  always_ff @(posedge clock) begin
++    if (reset) begin
++      threshold <= 4'(HOLE_THRESHOLD_DEFAULT);
++    end else if (write) begin
++      threshold <= write_data;
++    end
++  end
++
++endmodule
 diff --git a/rtl/rrt_registers.sv b/rtl/rrt_registers.sv
-index 403e408..0a5299a 100644
+index 403e408..0f68a2c 100644
 --- a/rtl/rrt_registers.sv
 +++ b/rtl/rrt_registers.sv
-@@ -77,6 +77,7 @@ module rrt_registers
-   logic                  write_effect;
-   logic [31:0]           read_data;
- 
-+  logic [3:0]            threshold;
-   logic [3:0]            threshold_read;
-   logic                  threshold_writable;
-   (* keep *) logic       threshold_write;
-@@ -186,24 +187,18 @@ module rrt_registers
+@@ -186,24 +186,17 @@ module rrt_registers
    assign inject_armed = armed ? (BANKS'(1) << armed_bank) : '0;
    assign inject_mask  = {mask_high, mask_low};
  
@@ -50,8 +70,15 @@ index 403e408..0a5299a 100644
 -    .VALUE (4'(HOLE_THRESHOLD_DEFAULT))
 -  ) u_threshold_tie (
 -    .value (hole_threshold)
--  );
--
++  // Hole threshold
++  rrt_hole_threshold u_threshold (
++    .clock,
++    .reset      (threshold_reset),
++    .write      (threshold_write),
++    .write_data (threshold_write_data),
++    .threshold  (hole_threshold)
+   );
+ 
 -  // HOLE_THRESHOLD reads 0 and refuses writes through tie cells, and its
 -  // write strobe, data and reset are kept as named nets, so that a register
 -  // added later by an ECO needs no change to the decode.
@@ -61,17 +88,7 @@ index 403e408..0a5299a 100644
 -  ) u_threshold_access_tie (
 -    .value ({threshold_writable, threshold_read})
 -  );
-+  // Hole threshold
-+  always_ff @(posedge clock) begin
-+    if (threshold_reset) begin
-+      threshold <= 4'(HOLE_THRESHOLD_DEFAULT);
-+    end else if (threshold_write) begin
-+      threshold <= threshold_write_data;
-+    end
-+  end
-+
-+  assign hole_threshold     = threshold;
-+  assign threshold_read     = threshold;
++  assign threshold_read     = hole_threshold;
 +  assign threshold_writable = 1'b1;
  
    assign threshold_write      = write_effect && (access_address == ADDRESS_HOLE_THRESHOLD);

@@ -18,6 +18,7 @@
     "rtl/rrt_skew.sv",
     "rtl/rrt_ring_station.sv",
     "rtl/rrt_ring_bridge.sv",
+    "rtl/rrt_hole_threshold.sv",
     "rtl/rrt_registers.sv",
     "rtl/purchase_rrt.sv"
   ],

@@ -324,7 +324,7 @@ def move_loads(iterms, net):
 # Registers of the change order take the names that synthesis of the
 # patched RTL gives them, so that equivalence pairs them by name.
 register_names = {}
-register_line = re.compile(r"^\s*DFF\w+\s+\\?(u_registers\.threshold\[(\d)\]\S*)\s*\(")
+register_line = re.compile(r"^\s*DFF\w+\s+\\?(u_registers\.u_threshold\.threshold\[(\d)\]\S*)\s*\(")
 with open(environment["ECO_NETLIST"]) as netlist:
     for line in netlist:
         match = register_line.match(line)

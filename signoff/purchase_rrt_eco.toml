@@ -10,19 +10,18 @@ include = "signoff/purchase_rrt.limits.toml"
 # bench runs from there.
 design  = "$build/eco/src/design.json"
 
-# The equivalence check left 506 registers of the SEC-DED read path
-# undecided in run r19, with the CI run beside it, where the frozen level's
-# check decided every one, so the tools' time-outs are doubled.
+# The two levels' sign-off runs go side by side, so the tools' time-outs
+# are doubled.
 patience = 2
 
 # The build folder of the flow; -D build=FOLDER judges another run.
 [vars]
 build = "build/purchase_rrt"
 
-# make eco writes these under eco/: the patched RTL synthesized with the
-# frozen settings, which equiv proves the final netlist against, and the
-# database and GDS after the ECO. The rtl check proves the same netlist
-# against the patched RTL itself.
+# make eco writes these under eco/: the frozen synthesis with the change
+# order in place of its hooks' tie cells, which equiv proves the final
+# netlist against, and the database and GDS after the ECO. The rtl check
+# proves the same netlist against the patched RTL itself.
 [files]
 synth = "$build/eco/1_synth.v"
 odb   = "$build/eco/6_final.odb"
