@@ -566,14 +566,8 @@ signoff: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final_shift.rpt
 # each runs at most SIGNOFF_JOBS checks at a time.
 SIGNOFF_JOBS ?= 6
 
-# RELEASE=1 runs both levels' sign-off with the release bars (--release),
-# under which an open item fails, in place of the plain runs: one make
-# signoff then gives the release verdicts without a second pass of the
-# sign-off command over the same databases.
-SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release)
-
 signoff_command:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
 	  > $(LOG_DIR)/signoff.log 2>&1 || echo "signoff run" >> $(SIGNOFF_FAILED)
 	tail -1 $(LOG_DIR)/signoff.log
 	tail -1 $(LOG_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || echo "signoff verdict" >> $(SIGNOFF_FAILED)
@@ -587,7 +581,7 @@ eco_build:
 	$(CHECK_MAKE) eco || echo "eco" >> $(SIGNOFF_FAILED)
 
 eco_signoff:
-	signoff run signoff/purchase_rrt_eco.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	signoff run signoff/purchase_rrt_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(if $(filter 1,$(RECORD)),--record) \
 	  > $(LOG_DIR)/signoff_eco.log 2>&1 || echo "signoff run eco" >> $(SIGNOFF_FAILED)
 	tail -1 $(LOG_DIR)/signoff_eco.log
 	tail -1 $(LOG_DIR)/signoff_eco.log | grep -q "^SIGNOFF PASS" || echo "signoff verdict eco" >> $(SIGNOFF_FAILED)

@@ -179,7 +179,7 @@ make; `make model` also needs Rumur. The ASAP7 platform is read from
 | `make synth` | `build/purchase_rrt/1_synth.v` and its cell count |
 | `make place` | floorplan, grid, scan flip-flops, global placement, scan stitching, detailed placement |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees, routing, fill with extraction and final timing, `6_final.gds` |
-| `make signoff THREADS=12` | every stage to GDS, the change order's ECO alone (its route takes 37 GB), then side by side the whole `signoff` run, the own checks with the views, and the ECO's own `signoff` run, views and checks; `RECORD=1` writes `runs/signoff.csv`, and `RELEASE=1` runs both levels' `signoff` with the release bars (`--release`) in place of the plain runs |
+| `make signoff THREADS=12` | every stage to GDS, the change order's ECO alone (its route takes 37 GB), then side by side the whole `signoff` run, the own checks with the views, and the ECO's own `signoff` run, views and checks; `RECORD=1` writes `runs/signoff.csv` |
 | `make release` | both levels' `signoff` runs again with the release bars, on the databases that `make signoff` built |
 | `make sram_leads`, `make sram_leads_bad` | SRAM clock leads over each bank's registers on the final database, and its rejection of a bank whose SRAM clock pins hang on the port net |
 | `make scan_shift`, `make scan_shift_bad` | scan shift simulation through all nine chains, and its rejection of a short chain |
