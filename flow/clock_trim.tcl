@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_trim.tcl    Last setup misses mended by clock branch swaps
+# clock_trim.tcl    Last setup misses mended by threshold voltage swaps
 # =============================================================================
 #
 # openroad -exit -no_init -threads 4 flow/clock_trim.tcl
@@ -17,7 +17,10 @@
 # one that only the capture register's clock passes to a slower one. A cell
 # of another threshold voltage has the same layout and pins (plan, repair
 # after routing), so no wire changes, the extracted parasitics stay valid
-# and the database needs no new route.
+# and the database needs no new route. The failing paths' own registers and
+# data cells may also move to a faster threshold voltage: in run r23 the
+# clock moves stopped at -0.42 ps on bank 2's write-back loop, whose data
+# cells were all SLVT and whose two registers LVT.
 #
 # Each round reads the paths that miss CLOCK_TRIM_SETUP_PS at either corner,
 # tries every such move on their unshared clock branches, and keeps the one
@@ -208,7 +211,8 @@ proc clock_trim::register_of {pin} {
 }
 
 # Moves of the unshared clock branches of the worst paths that miss the
-# target, one path an endpoint. With the worst 200, a round on run r22's
+# target, one path an endpoint, and of their registers and data cells to a
+# faster threshold voltage. With the worst 200, a round on run r22's
 # routed database took about four minutes for some 50 trials.
 proc clock_trim::candidates {target_ps} {
   set moves [dict create]
@@ -232,6 +236,22 @@ proc clock_trim::candidates {target_ps} {
         if {$next ne ""} {
           dict set moves "[$inst getName] $next" [list $inst $next]
         }
+      }
+    }
+    set path_cells [list $launch $capture]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port]} {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ni $path_cells && ![[$inst getMaster] isBlock]} {
+          lappend path_cells $inst
+        }
+      }
+    }
+    foreach inst $path_cells {
+      set next [next_master [[$inst getMaster] getName] faster]
+      if {$next ne ""} {
+        dict set moves "[$inst getName] $next" [list $inst $next]
       }
     }
   }
