@@ -312,30 +312,27 @@ bench passed, and the SRAM clock leads on the final database are 26.1 to
 clock latencies and IR figures in the sections above are r20's; r22's
 sign-off reads a ``core_clk`` latency of 386.9 ps at SS with 68.9 ps of skew. The layout check's utilization band stays
 open: 53.9% after placement and 56.0% on the final database, against
-the band of 45 to 51% around the specification's 48%.
+the band of 45 to 51% around the specification's 48%. Run r23 rebuilt
+the design from an empty folder and missed setup by 0.4 ps on its final
+database; with the trim that also moves the failing paths' registers
+(*Purchase-RRT reassembly tracker: plan*, section 8.7) the same build reads
+setup +2.3 ps at SS and hold +2.6 ps at FF (run r23t).
 
 The change order is built by ``make eco`` as an ECO on the frozen final
 database (*Purchase-RRT reassembly tracker: plan*, section 11). Its sign-off
 configuration is ``signoff/purchase_rrt_eco.toml``, and ``make
 compare_frozen`` holds its database to the frozen die, pins and macros.
 ``make views`` writes the ECO's views into ``build/purchase_rrt/eco/views/``
-with the same rules as the frozen design's. In run r20 the ECO edited the
-frozen final database with 71 cells and moved no frozen cell, routed its
-128 nets with no violation, and read the frozen design's own setup and
-hold misses (-7.24 ps, -9.68 ps); its sign-off run failed ``slack`` as the
-frozen level did, and its equivalence check left 505 registers undecided
-against a fresh synthesis of the patched RTL, while its ``rtl`` check
-passed. The views of both levels were built from their final databases
-and passed the abstract check. In run r21 the ECO again added 71 cells,
-moved none and routed 128 nets with no violation, and read the frozen
-design's setup miss (-5.6 ps) and hold (+2.6 ps at FF); its sign-off run
-was killed for memory beside the frozen level's and, run again alone on
-the same build, ended open on ``equiv`` (508 registers undecided),
-``slack`` (the frozen design's path) and the utilization goal, with 26
-checks passed. In run r22 the ECO again added 71 cells, moved none and routed
-its 128 nets, and one more opened for pin access, with no violation, and its final database read setup +2.5 ps at
-SS and hold +1.4 ps at FF by the flow's own timing. Its sign-off run ended
-``SIGNOFF OPEN`` with 27 checks passed and two open, both listed in the
-pending list: ``equiv`` (506 registers of the SEC-DED read path
-undecided) and the utilization goal (55.4% against 51%). Its setup slack
-at SS is +2.52 ps and its hold slack at FF +1.4 ps.
+with the same rules as the frozen design's. In runs r20 to r23 the ECO
+added 71 cells, moved no frozen cell and routed its 128 nets with no
+violation. Its last sign-off run (r22) ended ``SIGNOFF OPEN`` with 27 checks
+passed, setup +2.52 ps at SS and hold +1.4 ps at FF, and two items open:
+``equiv``, with 506 registers of the SEC-DED read path undecided against a
+synthesis of the whole patched RTL, and the utilization goal (55.4% against
+51%). The equivalence reference is now the frozen synthesis with the change
+order in place of its hooks' tie cells. Against it the ``equiv`` check
+proved every register, output and macro input of r22's ECO netlist, as
+edited on r22's frozen database, and the function checks and the ``rtl``
+check passed on that netlist, but no whole run has yet signed off the ECO
+with it. The utilization goal stays open, because the frozen design is
+already above it.

@@ -669,14 +669,16 @@ open, about half an hour at this size (run r12), which is why the repair at
 global routing aims to leave this step nothing to do.
 
 Last, the rerouted design is extracted again and what setup still misses
-is mended on the clock alone (``flow/clock_trim.tcl``). In run r21 setup
+is mended by threshold voltage swaps (``flow/clock_trim.tcl``). In run r21 setup
 missed by 5.6 ps at SS after the reroute, where the repair's estimate
 before it had read +1.2 ps, on a path in bank 0's W3 loop whose cells were
 all at SLVT already; its launch register's clock arrived 59.6 ps after the
 capture register's through two branches of the bank's gated tree. For each
 path that misses the trim's aim of 2 ps, every clock tree cell that only
 the launch clock passes may move to the next faster threshold voltage and
-every one that only the capture clock passes to the next slower one. Each
+every one that only the capture clock passes to the next slower one, and
+the path's own registers and data cells may move to the next faster
+one. Each
 round tries all such moves, keeps the one that gives the best worst setup
 slack at SS and FF, and refuses any that takes the worst hold slack below
 5 ps (or lower than it is, where it is below already) or an SRAM lead out
@@ -684,8 +686,14 @@ of 25 to 30 ps. The SRAM branch cells stay the SRAM trim's. As no wire
 changes, the extraction stays valid and no route follows. In run r22
 seven swaps, each speeding up a launch branch from LVT to SLVT, took setup
 from -5.67 to +2.37 ps with hold held at +2.00 ps, in 21 minutes, and the
-final extraction read setup +2.4 ps at SS and hold +1.9 ps at FF. The
-final stage then fills and extracts the layout again.
+final extraction read setup +2.4 ps at SS and hold +1.9 ps at FF. In run
+r23, whose placement and routes came out otherwise from the same inputs,
+the clock moves alone stopped at -0.42 ps on bank 2's write-back loop with
+no move left that gained, since that path's data cells were all SLVT and
+its two registers LVT. With the registers among the moves the stage took
+setup from -5.64 to +2.35 ps in seven swaps, two of them write-back
+registers moved to SLVT, with hold held at +2.57 ps. The final stage then
+fills and extracts the layout again.
 
 8.8 Hand-off views
 ------------------

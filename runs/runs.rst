@@ -36,9 +36,11 @@ r19    460cfd4     every hole     sign-off        -2.5      -0.003       +3.6   
 r20    ab03ea2     every hole     sign-off        -7.2      -0.020       -9.4    0         0      22,249      ``r20_change_order_arcs.rst``
 r21    25a2759     every hole     sign-off        -5.6      -0.020       +2.6    0         0      22,248      ``r21_sram_trim_after_route.rst``
 r22    207aac4     every hole     sign-off        +2.4      0.0          +1.9    0         0      22,285      ``r22_clock_trim.rst``
+r22e   8c8ca8e     change order   ECO trial       \-        \-           \-      \-        \-     \-          ``r22e_eco_reference.rst``
+r23    7bd636d     every hole     ECO, own checks -0.4      -0.000       +2.6    0         0      \-          ``r23_release_attempt.rst``
 =====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
 
 Area is the standard cell area without macros (6,742 um2 for the 24 SRAMs),
-after placement for r17 and on the final database for r19 to r22. The figures of
+after placement for r17 and on the final database for r19 to r23t. The figures of
 r18 are placement estimates on r17's tree database.
 Synthesis slack is with ideal clocks and no wires.

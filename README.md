@@ -8,28 +8,30 @@ beyond window) seven cycles after acceptance. Missing packets leave as hole
 reports, path delays as skew messages, and a 16-bit register ring holds the
 counters. The block is implemented flat in ASAP7 at 1.125 GHz with 24 macros.
 
-![Routed layout of run r22 (commit 207aac4): four macro columns in orange, standard cells in blue, M6 and M7 wires in green and violet, M9 straps in red](runs/layout_routed.png)
+![Routed layout of run r23t (r23's build with the trim of commit 90a028c): four macro columns in orange, standard cells in blue, M6 and M7 wires in green and violet, M9 straps in red](runs/layout_routed.png)
 
 Release 1.0 is not made. The RTL freeze was renewed at commit 0d67b98 for
 second-review case S3, in the outline fixed at fa67123. `make signoff`
 rebuilds every stage from a clean checkout to GDS, applies the change order
 as an ECO on the frozen final database, and runs the `signoff` command on
-both levels, the own checks and the hand-off views. Run r22 (commit
-207aac4; record `runs/r22_clock_trim.rst`) did so in one session: GDS after
-4 hours 4 minutes at 12 threads, the ECO an hour later, and both levels'
-sign-off runs after that. A new stage after the reroute mends the last
-setup misses by threshold voltage swaps on the clock branches of the
-failing paths (`flow/clock_trim.tcl`): seven swaps took setup from -5.67 to
-+2.37 ps with no wire changed. The frozen design's
-sign-off run ended in `SIGNOFF PASS` with 28 checks passed (frozen,
-antenna, rebuilt, levels, faults and record not applicable): setup +2.37 ps
-at SS, hold +1.9 ps at FF, and routing, DRC, LVS, clocks, IR, equivalence,
-the `rtl` check, the gate-level bench and every own check pass, the SRAM
-clock leads among them. The layout check's utilization band (56.0% on the
-final database against 45 to 51%) stays open as a project row. The ECO (71
-cells, no frozen cell moved) ended in `SIGNOFF OPEN` with 27 checks passed
-and two open, both listed in `signoff/pending`: `equiv` (506 registers of
-the SEC-DED read path undecided) and the utilization goal (55.4%).
+both levels, the own checks and the hand-off views. The last run in which
+both sign-off runs ran is r22 (commit 207aac4; record
+`runs/r22_clock_trim.rst`): the frozen design ended in `SIGNOFF PASS` with
+28 checks passed, and the ECO in `SIGNOFF OPEN` with `equiv` and the
+utilization goal open. Run r23 (commit 7bd636d; record
+`runs/r23_release_attempt.rst`) rebuilt both levels from an empty folder in
+5 hours 12 minutes, GDS after 3 hours 58 minutes, and every own check
+passed, but both sign-off runs stopped at once, because they were asked for
+the release bars and the record together. Its final database missed setup
+by 0.4 ps: the stages from detailed placement on do not repeat bit for bit,
+and the clock trim found no clock move left on a path whose data cells were
+all SLVT. The trim now also moves the failing paths' registers and data
+cells (commit 90a028c); on r23's build it took setup to +2.35 ps, and the
+frozen level's sign-off run on that database (r23t) is given below. The
+ECO's equivalence reference is now the frozen synthesis with the change
+order in place of its hooks' tie cells (commit 8c8ca8e), against which
+`equiv` proved every register of r22's ECO netlist (trial r22e); no whole
+run has signed off the ECO with it yet.
 
 ## Targets and results
 
@@ -93,20 +95,19 @@ Closed:
   r22, with the clock trim stage and trials beside it, reached GDS in 4
   hours 4 minutes, and the whole make ended 6 hours 49 minutes after its
   start (the two sign-off runs, side by side at six checks at a time each,
-  took about 95 minutes).
+  took about 95 minutes). r23 reached GDS in 3 hours 58 minutes and
+  finished the ECO and every own check 5 hours 12 minutes after its start.
 - Setup at SS (r22): the clock branch trim after the reroute
   (`flow/clock_trim.tcl`, `make trim`) moved seven launch branch cells of
   the failing paths from LVT to SLVT, which change no wire, and took setup
   from -5.67 to +2.37 ps on the extracted routing with hold held at +2.00
   ps; r21 had missed by 5.64 ps in bank 0's W3 loop, whose cells were all
   at SLVT already.
-  The frozen sign-off reads +2.37 ps at SS and the ECO's +2.52 ps.
-- The `rtl` check passes on r22's final database (signoff 1.6d); r20 and
-  r21 had six cycle-0 differences on `hole_data[5:0]`, listed then as a
-  fault of the tool, and the check still gives them on r22's detailed
-  placement database. `make four_state` and `make four_state_path_bad`
-  stay as the own check of that register's unknown state before the
-  first report.
+  The frozen sign-off reads +2.37 ps at SS and the ECO's +2.52 ps. In r23
+  the clock moves alone stopped at -0.42 ps on bank 2's write-back loop;
+  with the failing paths' registers and data cells among the moves, the
+  trim took r23's rerouted design from -5.64 to +2.35 ps in seven swaps
+  (two write-back registers to SLVT), and the final stage read +2.3 ps.
 - Hold at every corner (r21: +2.6 ps at FF; r22: +1.9 ps at FF, +7.7 ps at TT, +14.6 ps at SS): the post-route repair and the
   ECO read the constraints after the extracted parasitics, so that the
   port budgets' reference register is the one that sign-off uses.
@@ -129,17 +130,24 @@ Closed:
 
 Open:
 
-- The ECO's `equiv` check: 506 registers of the SEC-DED read path undecided in r22
-  (508 in r21), every other point proved. It compares the ECO netlist
-  with a fresh synthesis of the patched RTL; the frozen level's `equiv`,
-  which compares the frozen netlist with its own synthesis, proves every
-  register. The likely cause, not shown, is that the fresh synthesis gives
-  the SEC-DED read path another structure than the frozen netlist's, which
-  the ECO keeps. Tried at the
-  configuration's patience 2 (r19, r21, r22) and at 4 on r20's ECO database
-  (505 registers still undecided after 42 minutes). The ECO's `rtl` check,
-  which proves the same netlist against the patched RTL with random runs
-  where the proof is incomplete, passes.
+- The `rtl` check (a fault of the tool, listed as `purchase_rrt:rtl`):
+  its random runs give six cycle-0 differences on `hole_data[5:0]`,
+  whose register has no reset and is unknown in the RTL until the first
+  report, on every database but r22's final one (r20, r21, r22's
+  detailed placement and r23t's final database, at patience 1 and 2).
+  Where it fails, the check reads the RTL a second time, optimised.
+  Every output is proved equal to the RTL. `make four_state` and `make
+  four_state_path_bad` stand in for that register's unknown state.
+- The ECO level is not signed off with its new equivalence reference yet.
+  Against a synthesis of the whole patched RTL, `equiv` left 506 registers
+  of the SEC-DED read path undecided (r19 to r22, at patience 2 and 4),
+  because ABC mapped the SEC-DED decoders to other XOR trees than the
+  frozen netlist's. The reference is now the frozen synthesis with the
+  change order in place of its hooks' tie cells (`eco/reference.py`, plan
+  section 11); on r22's frozen database, with the ECO's edit of it,
+  `equiv` proved all 24,749 registers in 64 s, and `design`, `bench`,
+  `coverage`, `mutants`, `gatesim`, `rtl`, `structure` and `crossings`
+  passed on that netlist (trial r22e). No whole run has used it yet.
 - Utilization: 53.9% after placement and 56.0% on the final database (r22)
   in the outline fixed at the first freeze for 48%; the layout check's band
   of 45 to 51% stands open as `layout_utilization`, and the ECO's goal of
@@ -160,11 +168,10 @@ Open:
 - Mutant survivor: the verdict return's line valid bit stuck at 1, which
   only a one-cycle internal reset shows (the reset synchronizer gives at
   least two); r21's draw caught 30 of 30 others.
-- Release 1.0: not made. `make release` runs both levels' sign-off with
-  the release bars, under which an open item fails. It has not run on r22's
-  build: the ECO level still has open items, and a release run of the
-  frozen level (about an hour and a half) did not fit in the session that
-  made r22.
+- Release 1.0: not made. The release bars run through `make release` on
+  the databases of a `make signoff RECORD=1` run whose record has landed;
+  the sign-off command refuses `--release` together with `--record`, which
+  stopped both sign-off runs of r23.
 
 ## Building
 
@@ -183,22 +190,24 @@ make; `make model` also needs Rumur. The ASAP7 platform is read from
 | `make release` | both levels' `signoff` runs again with the release bars, on the databases that `make signoff` built |
 | `make sram_leads`, `make sram_leads_bad` | SRAM clock leads over each bank's registers on the final database, and its rejection of a bank whose SRAM clock pins hang on the port net |
 | `make scan_shift`, `make scan_shift_bad` | scan shift simulation through all nine chains, and its rejection of a short chain |
-| `make four_state`, `make four_state_bad`, `make four_state_path_bad` | four-state Icarus reset run, its rejection of a missing reset, and of a known hole report path field before the first report (the rtl check's cycle-0 comparison, pending row purchase_rrt:rtl) |
+| `make four_state`, `make four_state_bad`, `make four_state_path_bad` | four-state Icarus reset run, its rejection of a missing reset, and of a known hole report path field before the first report (the rtl check's cycle-0 comparison, still given on the detailed placement database) |
 | `make check_layout` | layout check on the placed design and its six bad-input cases |
 | `make repair` | extraction of the routed design, the repair stage and its detailed route in a session of its own (`5_4_repair.odb`) |
-| `make trim` | extraction of the rerouted design and the clock branch trim of what setup still misses, by threshold voltage swaps that change no wire (`5_5_clock_trim.odb`, `reports/clock_trim.rpt`) |
+| `make trim` | extraction of the rerouted design and the trim of what setup still misses, by threshold voltage swaps of clock branch cells and of the failing paths' registers and data cells, which change no wire (`5_5_clock_trim.odb`, `reports/clock_trim.rpt`) |
 | `make views` | hand-off views of the frozen design in `build/purchase_rrt/views/` and of the ECO in `build/purchase_rrt/eco/views/` (`make frozen_views`, `make eco_views` for one of them) |
 | `make check_abstract`, `make check_abstract_bad`, `make eco_check_abstract` | LEF abstract check (pins, obstructions, reserved M7 tracks clear), its rejection of an abstract that covers M7, and the check of the ECO's abstract |
 | `make picture` | `build/purchase_rrt/reports/layout.png` |
 | `make model` | the two Murphi models |
 | `make eco_source`, `make eco_model` | the change order's patched copy of the sources in `build/purchase_rrt/eco/src`, and its model tests |
-| `make eco_synth`, `make eco` | synthesis of the patched RTL, and the ECO on the frozen final database to `eco/6_final.gds` |
+| `make eco_synth`, `make eco` | the equivalence reference (the frozen synthesis with the threshold register, synthesized alone from the patched RTL, and the report paths in place of the hooks' tie cells), and the ECO on the frozen final database to `eco/6_final.gds` |
 | `make compare_frozen`, `make compare_frozen_bad` | die, pins and macros of the ECO against the frozen database, and its rejection of a moved pin |
 
 `build/` may be a link to a cache folder; every stage is rebuilt from the
 committed files when the content of its inputs or settings changes. The
 thread count is one of the settings, so a build keeps one `THREADS` value
-from synthesis to GDS. The detailed route of this design takes about 31 GB
+from synthesis to GDS. Even so the stages from detailed placement on did
+not repeat bit for bit at 12 threads (runs r22 and r23 from the same
+inputs), so the final margin varies from run to run. The detailed route of this design takes about 31 GB
 of memory at 8 threads (run r12), and the repair stage routes in a session
 of its own for that reason: run nothing else large beside either.
 
