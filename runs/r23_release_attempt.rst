@@ -94,9 +94,26 @@ Round  Cell                                                 Master              
 The SRAM leads stayed at 26.2 to 28.4 ps, and the stage took 28 minutes
 for 262 trials. Its database was placed in r23's build as the trim result
 of commit 90a028c, and the final stage of that commit read setup +2.3 ps at
-SS and hold +2.6 ps at FF. The sign-off run of the frozen level on that
-database (run r23t) is given in the runs table; the ECO was not built again
-on it.
+SS and hold +2.6 ps at FF. The frozen level's sign-off run on that
+database (run r23t, ``signoff run signoff/purchase_rrt.toml -j 12`` without
+``--record``, 77 minutes beside the own checks) ended:
+
+::
+
+   FAIL  rtl          6 of 7 items passed, 975 s
+           fail random: 6 differences from the RTL in 64 random runs of 20000 cycles: hole_data[0] in cycle 0, ...
+   SIGNOFF FAIL purchase_rrt (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +2.35 ps at SS, hold +2.6 ps at FF, +7.7 ps at TT and +12.8 ps at SS,
+IR 1.63% at 282.9 mW, utilization 55.9%, and routing, DRC, LVS, clocks,
+equivalence and the gate-level bench passed. The ``rtl`` failure is the
+tool's cycle-0 comparison of r20 and r21 (pending row ``purchase_rrt:rtl``,
+restored after this run): run again alone at patience 2 it gave the same
+six differences in 504 s. The own checks passed on the same database: the
+layout check (20 passed, utilization open at 55.9%, SLVT 12.2%), the scan
+shift simulation through all nine chains with the two SLVT registers, the
+four-state runs, the abstract checks and the SRAM leads. The ECO was not
+built again on it.
 
 What failed or went unchecked
 =============================

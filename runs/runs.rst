@@ -38,6 +38,7 @@ r21    25a2759     every hole     sign-off        -5.6      -0.020       +2.6   
 r22    207aac4     every hole     sign-off        +2.4      0.0          +1.9    0         0      22,285      ``r22_clock_trim.rst``
 r22e   8c8ca8e     change order   ECO trial       \-        \-           \-      \-        \-     \-          ``r22e_eco_reference.rst``
 r23    7bd636d     every hole     ECO, own checks -0.4      -0.000       +2.6    0         0      \-          ``r23_release_attempt.rst``
+r23t   90a028c     every hole     sign-off        +2.35     0.0          +2.6    0         0      22,248      ``r23_release_attempt.rst``
 =====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
 
 Area is the standard cell area without macros (6,742 um2 for the 24 SRAMs),

@@ -38,7 +38,12 @@ run has signed off the ECO with it yet.
 The table gives each target of the specification against run r22 (record
 `runs/r22_clock_trim.rst`, commit 207aac4), from the `signoff` command
 unless the row says otherwise; the ECO column is the change order's level
-from the same run.
+from the same run. The frozen level's sign-off run r23t, on r23's build
+with the trim of commit 90a028c, ended in `SIGNOFF FAIL` with 28 checks
+passed and only `rtl` failed (the tool's cycle-0 comparison, now listed
+again): setup +2.35 ps at SS, hold +2.6 ps at FF, IR 1.63%, utilization
+55.9%, and routing, DRC, LVS, clocks, equivalence and the gate-level bench
+passed.
 
 | Target | Specification | Frozen design | ECO |
 |---|---|---|---|
