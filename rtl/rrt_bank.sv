@@ -309,7 +309,8 @@ module rrt_bank
 
   // The flip mask is used once per arm: the bank holds it taken until the
   // next write of the control register, because the armed bit falls only a
-  // cycle after the done pulse.
+  // cycle after the done pulse. A packet that takes the mask in the cycle of
+  // that write sets the flag too, or the next packet would take it again.
   assign inject_apply = w2_valid && inject_armed && !inject_taken;
 
   always_ff @(posedge clock) begin
@@ -321,7 +322,7 @@ module rrt_bank
     end else begin
       writeback_write  <= w2_valid || sweep_valid;
       writeback_inject <= inject_apply;
-      inject_taken     <= !inject_start && (inject_taken || inject_apply);
+      inject_taken     <= inject_apply || (inject_taken && !inject_start);
       sample_valid     <= w2_valid && w2_accepted;
     end
   end

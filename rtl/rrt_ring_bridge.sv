@@ -110,10 +110,12 @@ module rrt_ring_bridge (
   assign access_address    = request_address;
   assign access_write_data = request_data;
 
+  // A core reset keeps an acknowledge that the ring side may already have
+  // seen, so the held response word is not loaded again under it.
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       pending     <= 1'b0;
-      acknowledge <= 1'b0;
+      acknowledge <= acknowledge && request_core;
     end else begin
       if (access_valid) begin
         pending <= 1'b1;
