@@ -30,9 +30,32 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM macro has a typical view only, so its delays get 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# The SRAM macro has a typical view only. At SS and FF its delays and checks
+# are scaled by the spread of the kit's LVT BUFx2 and DFFHQNx1 timing between
+# that corner and TT, with the 5% OCV on top, and never by less than 10%.
+# A session with one corner names it by its role. The flow's sessions load SS
+# and FF together, so they take SS for setup and FF for hold, where the flow
+# repairs each.
+set sram_derates {
+    slow    {0.90  1.60  1.60  1.60}
+    typical {0.90  1.10  1.00  1.00}
+    fast    {0.66  1.10  1.00  1.00}
+    flow    {0.66  1.60  1.60  1.00}
+}
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set sram_role $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(VIEW_CORNER)]} {
+    set sram_role [dict get {ss slow tt typical ff fast} $::env(VIEW_CORNER)]
+} else {
+    set sram_role flow
+}
+lassign [dict get $sram_derates $sram_role] sram_early sram_late sram_setup sram_hold
+
+set sram_cells [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay $sram_early $sram_cells
+set_timing_derate -late  -cell_delay $sram_late  $sram_cells
+set_timing_derate -late  -cell_check $sram_setup $sram_cells
+set_timing_derate -early -cell_check $sram_hold  $sram_cells
 
 # ----------------------------------------------------------------------------
 # Port budgets
