@@ -727,9 +727,31 @@ drivers.
 ================
 
 The core period is 888 ps, with 27 ps of setup uncertainty and 5% OCV on
-cells and nets, and 10% on the SRAMs, whose view is typical only. The SRAM
-read is the tightest fixed cost: 218 ps of clock-to-output, 10% derate,
-about 50 ps of wire in the channel, the bypass select, then SEC-DED
+cells and nets. The SRAM macro has a typical view only (TT, 0.7 V, 25 C),
+which every corner reads. Its timing at SS and FF is therefore scaled by
+the spread of the kit's own cells between that corner and TT. Over the
+load and slew points of their tables, the LVT BUFx2 delays take 1.20 to
+1.53 times their TT values at SS and 0.70 to 0.83 times at FF, and the
+DFFHQNx1 clock-to-output 1.38 to 1.52 and 0.70 to 0.76 times. The kit's
+setup and hold tables change sign between corners and give no usable
+ratio, so the macro's checks follow its delays. With the 5% OCV on top, and
+never less than the 10% that a typical-only view gets at TT, the SDC
+applies the following factors to the macro's arcs.
+
+==========  ===========  ==========  ===========  ==========
+Corner      Early delay  Late delay  Setup check  Hold check
+==========  ===========  ==========  ===========  ==========
+SS          0.90         1.60        1.60         1.60
+TT          0.90         1.10        1.00         1.00
+FF          0.66         1.10        1.00         1.00
+==========  ===========  ==========  ===========  ==========
+
+The flow's repair sessions load SS and FF together, and take the SS
+factors for setup and the FF factors for hold. Every SS and FF figure of a
+path that starts or ends at a macro rests on this scaling of the typical
+view and is an estimate. The SRAM read is the tightest fixed cost: 218 ps of
+clock-to-output at TT and 349 ps at SS with the factor above, about 50 ps
+of wire in the channel, the bypass select, then SEC-DED
 correction before the read register. The read row travels from the steering
 register in the west zone to the macros of every bank within the cycle
 before the read. W0 holds the four-way preview select, the fresh state,
