@@ -98,7 +98,8 @@ maximum delay of 888 ps to the reset synchronizers and no hold requirement.
 
 The two clocks are asynchronous to each other. Every crossing between them
 passes a two-stage synchronizer inside the block and is bounded by one core
-period, so the chip needs no relation between them. Setup uncertainty is
+period. The register ring limits the ratio of their periods as given in
+*Purchase-RRT reassembly tracker: interface*, section 2. Setup uncertainty is
 27 ps and hold uncertainty 8 ps, with 5% OCV on cells and nets.
 
 The clocks and their insertion delays are given in the following table, as
@@ -136,16 +137,20 @@ Reset           Effect alone                                                    
 ``core_rst_n``  ``desc*_ready`` low from the second ``core_clk`` edge after the   Core leaves reset four edges after the release and initializes
                 fall, verdict, hole and skew valids one edge later. Pipelines,    the flow state for 128 cycles. Ready rises 132 to 140 edges
                 counters, registers, hole queue and skew accumulators are         after the first edge that samples the reset high, with every
-                cleared, and untransferred reports and messages are lost.         flow empty. Ring accesses meanwhile complete with error set.
-                The ring station keeps running.
-``ring_rst_n``  Only the ring station and the ring side of the register           ``ring_in`` is ignored until the third edge, and beats are
-                bridge. ``ring_out_valid`` is low from the third ``ring_clk``     discarded up to the next idle beat. ``ring_out_valid`` stays
-                edge after the fall. Core traffic, registers and counters are     low for at least four edges. An access that the core had
-                untouched.                                                        started completes in the core and is not answered.
+                cleared, and untransferred reports and messages are lost.         flow empty. Ring accesses during initialization complete with
+                The ring station keeps running. An access that reaches the        error set.
+                core while it is held in reset is answered, with error set,
+                once the core leaves reset, and the ring waits until then.
+``ring_rst_n``  Only the ring station and the ring side of the register           ``ring_in`` is ignored up to and including the third edge, and
+                bridge. ``ring_out_valid`` is low from the third ``ring_clk``     from the next edge beats are discarded up to the next idle
+                edge after the fall. Core traffic, registers and counters are     beat. ``ring_out_valid`` stays low for at least four edges. An
+                untouched.                                                        access that the core had started completes in the core and is
+                                                                                  not answered.
 ==============  ================================================================  ================================================================
 
-When a reset falls just before an edge, each step comes one edge later. With
-``test_mode`` at 1 both resets are held inactive inside the block.
+When a reset falls or rises just before an edge, each step comes one edge
+later. With ``test_mode`` at 1 both resets are held inactive inside the
+block.
 
 6. Register ring
 ================

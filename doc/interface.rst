@@ -60,8 +60,14 @@ Port                   Dir    Width  Clock       Function
 ``scan_out``           out    9                  scan chain outputs
 =====================  =====  =====  ==========  ======================================
 
-``core_clk`` and ``ring_clk`` are asynchronous to each other. The
-valid/ready ports transfer a word at every edge at which both valid and
+``core_clk`` and ``ring_clk`` are asynchronous to each other. Every
+register access is answered as long as the ``core_clk`` period is shorter
+than twice the ``ring_clk`` period, also when the header of the next request
+is on ``ring_in_data`` in the cycle after the last beat of the response was
+on ``ring_out_data``. With a slower core clock a request can be dropped
+without a response.
+
+The valid/ready ports transfer a word at every edge at which both valid and
 ready are high. ``desc*_valid`` and ``desc*_data`` are sampled only at such
 an edge. The block never lowers ``hole_valid`` or ``skew_valid``, nor changes
 their data, before the word is transferred. The verdicts have no ready and
@@ -102,12 +108,13 @@ initializes the flow state, one row of every bank per cycle, for 128 cycles.
 ``desc*_ready`` rises when initialization ends, between 132 and 140 edges
 after the first edge at which ``core_rst_n`` is sampled high, and a descriptor can
 be transferred at the first edge at which ready is high. After initialization
-every flow is empty (section 6.2), so sources need not restart their sequence
-numbers after a core reset.
+every flow is empty (section 6.2), and the first packet that reaches a flow
+sets its base, whatever its number (section 8.2).
 
-A core reset does not disturb the ring station. Register accesses while the
-core is in reset or initializing complete with the error status and have no
-effect (section 10.4).
+A core reset does not disturb the ring station. An access that reaches the
+core while it is held in reset is answered, with error set, once the core
+leaves reset, and the ring waits until then. Accesses during initialization
+complete with error set and have no effect (section 10.4).
 
 3.2 Ring reset
 --------------
@@ -116,13 +123,16 @@ effect (section 10.4).
 bridge. ``ring_out_valid`` is low from the third ``ring_clk`` edge after
 ``ring_rst_n`` falls, or from the fourth when it falls just before an edge
 (section 3.1), until at least four edges after it rises. ``ring_in`` is
-ignored until the third edge after ``ring_rst_n`` rises. From then the
-station discards beats up to and including the next idle beat (section 10.1),
-so a frame that began before the release is dropped and a frame that starts
-after an idle beat is served. Core
-traffic, core registers and counters are not affected by a ring reset, and an
-access that the core had already started completes in the core and is not
-answered.
+ignored up to and including the third ``ring_clk`` edge after ``ring_rst_n``
+rises, or the fourth when it rises just before an edge. From the next edge
+the station discards beats up to and including the next idle beat (section
+10.1), so a frame that began before the release is dropped and a frame that
+starts after an idle beat is served. Core traffic, core registers and
+counters are not affected by a ring reset, and an access that the core had
+already started completes in the core and is not answered.
+
+``ring_clk`` may stop while ``ring_rst_n`` is low. Core traffic, core
+registers and counters do not need it.
 
 3.3 Scan
 --------
@@ -189,7 +199,10 @@ might not hold every hole report that the descriptors in flight could cause
 (section 8.3).
 
 With both lanes kept valid and flows drawn uniformly, the block sustains at
-least 1.75 descriptors per cycle (1.875 in theory).
+least 1.75 descriptors per cycle (1.875 in theory). The figure holds for
+flows that carry their numbers in order from a random start, with about 4%
+of the packets swapped with the next one, 1% moved 2 to 6 places later, 1%
+repeated and 0.2% lost.
 
 5. Verdicts
 ===========
@@ -338,8 +351,10 @@ cycles before it.
 
 Errors can be injected from the ring (section 10.4). The armed 64-bit flip
 mask is applied to the state write of one packet of the chosen bank, the
-first whose judgment ends after the arm takes effect. When no packet of that
-bank is in flight at the arm, this is the next packet sent to the bank. A
+first whose judgment ends after the arm takes effect. The mask applied is the
+one that ``INJECT_MASK_HIGH`` and ``INJECT_MASK_LOW`` hold at the injected
+write. When no packet of that bank is in flight at the arm, this is the next
+packet sent to the bank. A
 packet sent up to five cycles before the arm can also take it, and which of
 the packets then in flight takes it is free. A bank has no packet in flight
 once seven cycles have passed since its last send. The 64 bits are the
@@ -387,9 +402,12 @@ other once it lies inside the window, is still missing and meets the
 threshold.
 The first packet that reaches an empty flow sets its base: copies of earlier
 numbers still in flight after a flow starts, after a core reset or after a
-double-bit error are judged duplicate. Every copy of a packet must arrive
-within 2\ :sup:`23` of its flow's base, so sources must bound both their
-lead over the base and the lifetime of a packet in the fabric.
+double-bit error are judged duplicate. A copy of an earlier number that
+reaches the empty flow first sets the base below the source's newer numbers,
+which are then held or judged beyond window, while the numbers between are
+reported. Every copy of a packet must arrive within 2\ :sup:`23` of its
+flow's base, so sources must bound both their lead over the base and the
+lifetime of a packet in the fabric.
 
 8.3 Queue
 ---------
@@ -481,13 +499,14 @@ Bits     Field       Meaning
 ------------
 
 A request with hops 0 is for this station. A request with hops above 0 is
-passed on with hops decreased by one, and a response is passed on unchanged,
-each three cycles after its header entered. The station serves its own
-request through the register bridge into the core, and sends the response
-frame when the access completes: the request header with response set and
-error as described below, then the read data (or the write data) as data
-high and data low. The ring carries one request at a time; the controller
-sends the next request only after the response returned.
+passed on with hops decreased by one, and a response is passed on unchanged.
+A header sampled at ``ring_clk`` edge *r* leaves on ``ring_out_data`` after
+edge *r* + 3. The station serves its own request through the register bridge
+into the core, and sends the response frame when the access completes: the
+request header with response set and error as described below, then the read
+data (or the write data) as data high and data low. The ring carries one
+request at a time; the controller sends the next request only after the
+response returned.
 
 10.3 Registers
 --------------
@@ -518,18 +537,21 @@ Address  Name                     Access  Reset        Function
 Counters are 32 bits and wrap. The unused bits of the RW registers read 0.
 Writing 1 to bit 3 of ``INJECT_CONTROL`` arms the injection for the bank in
 bits 2:0. The bit reads 1 until the injected write has happened, and is then
-cleared by the block. A write to ``SKEW_SAMPLES_LOG2`` also clears every
-path's sums and waiting estimate.
+cleared by the block. Writing 0 to bit 3 disarms an injection that has not
+yet happened. A write to ``SKEW_SAMPLES_LOG2`` also clears every path's sums
+and the waiting estimates that are not on the port. The message on the port
+is still sent, and cleared estimates are not counted in ``COUNT_SKEW_LOST``.
 
 10.4 Access outcomes
 --------------------
 
 A response has error set, and the access has no effect, when the address is
 not in the table, when a read-only register is written (``HOLE_THRESHOLD``
-included), or when the core is in reset or initializing. Any other access
-completes with error clear. A read returns the register's value at one cycle
-of the access. A write takes effect at one cycle of the access. The data
-beats of an error response carry no meaning.
+included), or when the access reaches the core while the core is in reset or
+initializing (section 3.1). Any other access completes with error clear. A
+read returns the register's value at one cycle of the access. A write takes
+effect at one cycle of the access. The data beats of an error response carry
+no meaning.
 
 11. Requests that meet
 ======================

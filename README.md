@@ -49,7 +49,7 @@ passed.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS +2.37 ps (bank 0's write-back word), 103,389 endpoints timed; +134.8 ps at FF | +2.52 ps |
 | Hold at FF, TT and SS, 8 ps uncertainty | >= 0 | +1.9 ps at FF, +7.7 ps at TT, +14.6 ps at SS | +1.4 ps at FF, +6.9 ps at TT, +12.9 ps at SS |
-| Sustained throughput, uniform flows | >= 1.75 per cycle | 1.878 per cycle | 1.878 per cycle |
+| Sustained throughput, uniform flows, each flow's numbers in order with about 4% swapped with the next, 1% moved 2 to 6 places later, 1% repeated and 0.2% lost | >= 1.75 per cycle | 1.878 per cycle | 1.878 per cycle |
 | Verdict latency without contention | <= 8 cycles | 7 cycles, checked on every verdict | 7 cycles |
 | Size | about 50,000 cells, corrected to about 108,000 in the plan (ceiling 216,000) | 128,919 logic cells at PATHS = 24 | the same and 71 cells |
 | Utilization | 48% | 53.9% after placement, 56.0% on the final database (open, layout check) | 55.4% by the ECO's goal figure (open, goal of 51%) |
@@ -167,9 +167,7 @@ Open:
 - Left from the reviews and the pipeline model: a comment in the window
   unit's W1 names a registered count-beyond increment that no longer
   exists, and the held marks' term for passed indices appears redundant
-  (the pipeline model passes without it). A write to `INJECT_CONTROL` with
-  bit 3 at 0 disarms a pending injection in the RTL but not in the
-  reference model, and the specification leaves that case open.
+  (the pipeline model passes without it).
 - Mutant survivor: the verdict return's line valid bit stuck at 1, which
   only a one-cycle internal reset shows (the reset synchronizer gives at
   least two); r21's draw caught 30 of 30 others.
