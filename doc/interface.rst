@@ -547,8 +547,9 @@ is still sent, and cleared estimates are not counted in ``COUNT_SKEW_LOST``.
 
 A response has error set, and the access has no effect, when the address is
 not in the table, when a read-only register is written (``HOLE_THRESHOLD``
-included), or when the access reaches the core while the core is in reset or
-initializing (section 3.1). Any other access completes with error clear. A
+included), when the access reaches the core while the core is in reset or
+initializing (section 3.1), or when a core reset meets it before the core has
+answered it (section 11). Any other access completes with error clear. A
 read returns the register's value at one cycle of the access. A write takes
 effect at one cycle of the access. The data beats of an error response carry
 no meaning.
@@ -570,10 +571,11 @@ Runs of two packets in one cycle                        Lane 0's run first, each
 Full hole queue                                         Acceptance stops; no report is lost
 Two skew samples of one path in one cycle               Both are counted, lane 0 first (section 9.1)
 Skew estimate formed while the previous waits           The new one is lost and counted
-Register access during a core reset or initialization   Error status, no effect
+Register access during a core reset or initialization   Error set, no effect, answered once the core has left reset (section 3.1)
 Counter read during traffic                             The value at one cycle of the access; the order against packets of that cycle is free
 Injection armed while the bank has packets in flight    Applies to one of them or to the next packet sent; which one is free (section 6.4)
 ``SKEW_SAMPLES_LOG2`` written during traffic            Takes effect at one cycle of the access; samples of that cycle may fall either side
 Ring reset during an access                             The core completes the access; no response is sent
-Core reset during an access                             The access completes once the core leaves reset, with error set
+Core reset after the core answered an access            The response carries that answer unchanged
+Core reset before the core answered an access           The access is taken again once the core leaves reset, and is answered with error set and without effect
 ======================================================  ===============================================================

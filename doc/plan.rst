@@ -321,14 +321,17 @@ later packets.
 
 An armed error injection is taken by the first packet of the bank that is in
 W2 while the arm is in effect, which can be a packet sent up to five cycles
-before the arm. The bank then holds the injection taken until the next write
-of ``INJECT_CONTROL``, because the armed bit falls only a cycle after the
-done pulse. The flip mask is applied only to the context macro's write data,
-between the write-back register and the macro, and the bypass code word is
-registered from that data. The write-back register and its delayed copy keep
-the unmasked state, so a same-row packet at distance 1 to 5 never sees the
-error. It is seen, and counted, only by a packet that uses the stored word,
-through the bypass at distance 6 or from the macro at distance 7 or more.
+before the arm. The application sets the bank's taken flag, also in the
+cycle in which the arm takes effect, and the next write of
+``INJECT_CONTROL`` clears it. The armed bit falls only a cycle after the
+done pulse, and the flag keeps a later packet from taking the mask
+meanwhile, so only one packet takes it per arm. The flip mask is applied
+only to the context macro's write data, between the write-back register and
+the macro, and the bypass code word is registered from that data. The
+write-back register and its delayed copy keep the unmasked state, so a
+same-row packet at distance 1 to 5 never sees the error. It is seen, and
+counted, only by a packet that uses the stored word, through the bypass at
+distance 6 or from the macro at distance 7 or more.
 
 6. Clocks, resets and modes
 ===========================
@@ -353,10 +356,16 @@ them are reset.
 -------------
 
 Every crossing goes through ``rrt_synchronizer`` (two flip-flops). The
-register bridge uses a four-phase request and acknowledge handshake, and the
-request and response words stay stable while the request or acknowledge is
-high. The core's initialization-done flag reaches the ring side the same
-way. Crossings are bounded by one core period in the constraints.
+register bridge uses a four-phase request and acknowledge handshake. The
+request word stays stable while the request or the acknowledge is high, and
+the response word from the core edge that raises the acknowledge until the
+request has fallen. A core reset clears the bridge's pending access but
+keeps the acknowledge while the synchronized request is high, and the
+response word is not loaded again. An access answered before the reset
+therefore returns that answer. One that the reset met before it was
+answered is taken again when the core leaves reset and refused, because the
+register block is then initializing. Crossings are bounded by one core
+period in the constraints.
 
 6.3 Resets
 ----------

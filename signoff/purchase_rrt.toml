@@ -181,7 +181,7 @@ reason = "request word held from before the request is raised until after its ac
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_bridge.response_error_held", "u_ring_bridge.response_data_held"]
-reason = "response word held from before the acknowledge is raised until the request falls"
+reason = "response word loaded at the edge that raises the acknowledge and held until the request falls, also across a core reset"
 
 # -----------------------------------------------------------------------------
 # Constant outputs
