@@ -159,8 +159,8 @@ The block is one station of the chip's register ring. A frame is three
 consecutive 16-bit beats (header, data high, data low), and frames are
 separated by at least one idle beat. A request whose hops field is 0 is
 served by this station; others are passed on with hops decreased by one,
-three ``ring_clk`` cycles after their header entered. The ring carries one
-request at a time.
+with the pass-through latency of *Purchase-RRT reassembly tracker:
+interface*, section 10.2. The ring carries one request at a time.
 
 The registers are listed in the following table. ``HOLE_THRESHOLD`` is
 given as the change order sets it. In the frozen design the address is
