@@ -1,8 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c153919..82d63c2 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -276,10 +276,11 @@ After each accepted packet, with its mark set and the base advanced, the
+@@ -289,10 +289,11 @@
  candidate is the lowest missing number at or above the reported end. Its run
  is the candidate and the missing numbers directly above it, up to the first
  number whose mark is set. When the later count of the candidate is at least
@@ -18,7 +17,7 @@ index c153919..82d63c2 100644
  number at or above the reported end is missing, when the candidate's later
  count is below the threshold, or when the packet is a duplicate or beyond the
  window.
-@@ -300,10 +301,8 @@ reports 12 with later 3. With base 20 and 23 and 24 received, 25 reports
+@@ -313,10 +314,8 @@
  
  The test is one comparison of the candidate's later count with the threshold
  at each accepted packet, and the reported end never moves down except with
@@ -31,7 +30,7 @@ index c153919..82d63c2 100644
  
  The verdict gives the kind, released (0 unless in order) and held after the
  packet, for every kind.
-@@ -349,6 +348,61 @@ and a mask of zero leaves the word intact. The outcome of three or more set
+@@ -364,6 +363,61 @@
  bits is not defined. Only a packet's state write takes the mask, so the words written
  by the initialization cannot be given an error from the ports.
  
@@ -93,7 +92,7 @@ index c153919..82d63c2 100644
  7. Ordering of one flow
  =======================
  
-@@ -371,15 +425,22 @@ Bits       Field      Meaning
+@@ -386,15 +440,22 @@
  47:38      flow       flow number
  37:14      seq        the missing sequence number
  13:7       later      later count of the number at the report (section 6.2)
@@ -120,7 +119,7 @@ index c153919..82d63c2 100644
  fewer later arrivals than the threshold is never reported, so sources still
  need a retransmission timer of their own. A packet judged beyond window is
  dropped and counts as no later arrival. Its number is reported like any
-@@ -503,7 +564,7 @@ Address  Name                     Access  Reset        Function
+@@ -522,7 +583,7 @@
  0x03     ``INJECT_MASK_HIGH``     RW      0x00000000   flip mask bits 63:32
  0x04     ``INJECT_MASK_LOW``      RW      0x00000000   flip mask bits 31:0
  0x05     ``INJECT_CONTROL``       RW      0x00000000   bit 3: armed, bits 2:0: bank
@@ -129,7 +128,7 @@ index c153919..82d63c2 100644
  0x10     ``COUNT_IN_ORDER``       RO      0            verdicts of kind in order
  0x11     ``COUNT_OUT_OF_ORDER``   RO      0            verdicts of kind out of order
  0x12     ``COUNT_DUPLICATE``      RO      0            verdicts of kind duplicate
-@@ -515,18 +576,29 @@ Address  Name                     Access  Reset        Function
+@@ -534,7 +595,8 @@
  0x18     ``COUNT_SKEW_LOST``      RO      0            skew estimates lost
  =======  =======================  ======  ===========  =======================================================
  
@@ -138,8 +137,10 @@ index c153919..82d63c2 100644
 +and a write ignores them.
  Writing 1 to bit 3 of ``INJECT_CONTROL`` arms the injection for the bank in
  bits 2:0. The bit reads 1 until the injected write has happened, and is then
- cleared by the block. A write to ``SKEW_SAMPLES_LOG2`` also clears every
- path's sums and waiting estimate.
+ cleared by the block. Writing 0 to bit 3 disarms an injection that has not
+@@ -542,14 +604,23 @@
+ and the waiting estimates that are not on the port. The message on the port
+ is still sent, and cleared estimates are not counted in ``COUNT_SKEW_LOST``.
  
 +A read of ``HOLE_THRESHOLD`` returns the threshold in force, so it never
 +reads 0. A write takes bits 3:0 and ignores bits 31:4, so it is refused
@@ -155,19 +156,22 @@ index c153919..82d63c2 100644
  
  A response has error set, and the access has no effect, when the address is
 -not in the table, when a read-only register is written (``HOLE_THRESHOLD``
--included), or when the core is in reset or initializing. Any other access
+-included), when the access reaches the core while the core is in reset or
+-initializing (section 3.1), or when a core reset meets it before the core has
+-answered it (section 11). Any other access completes with error clear. A
 +not in the table, when a read-only register is written, when
-+``HOLE_THRESHOLD`` is written with bits 3:0 equal to 0, or when the core is
-+in reset or initializing. Any other access
- completes with error clear. A read returns the register's value at one cycle
- of the access. A write takes effect at one cycle of the access. The data
- beats of an error response carry no meaning.
-@@ -552,6 +624,8 @@ Register access during a core reset or initialization   Error status, no effect
++``HOLE_THRESHOLD`` is written with bits 3:0 equal to 0, when the access
++reaches the core while the core is in reset or initializing (section 3.1),
++or when a core reset meets it before the core has answered it (section 11). Any other access completes with error clear. A
+ read returns the register's value at one cycle of the access. A write takes
+ effect at one cycle of the access. The data beats of an error response carry
+ no meaning.
+@@ -575,6 +646,8 @@
  Counter read during traffic                             The value at one cycle of the access; the order against packets of that cycle is free
  Injection armed while the bank has packets in flight    Applies to one of them or to the next packet sent; which one is free (section 6.4)
  ``SKEW_SAMPLES_LOG2`` written during traffic            Takes effect at one cycle of the access; samples of that cycle may fall either side
 +``HOLE_THRESHOLD`` written during traffic               Packets sent after one cycle of the access are tested against the new value (section 6.5)
 +Same-flow packet one cycle behind a reporting packet    Reports the flow's lowest due run, as at any other spacing (section 6.5)
  Ring reset during an access                             The core completes the access; no response is sent
- Core reset during an access                             The access completes once the core leaves reset, with error set
- ======================================================  ===============================================================
+ Core reset after the core answered an access            The response carries that answer unchanged
+ Core reset before the core answered an access           The access is taken again once the core leaves reset, and is answered with error set and without effect
