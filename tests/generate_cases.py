@@ -1193,9 +1193,74 @@ def run_injection() -> Run:
     run.segment(read_back, "every bank 3 flow of the window read back")
     assert run.tracker.counters[rrt.COUNT_CORRECTED] == corrected + 1
     run.read(rrt.COUNT_CORRECTED)
+
+    injection_burst_cases(run, fresh)
     run.read_counters()
     run.end()
     return run
+
+
+# =============================================================================
+# Injection cases: an arm that meets a packet of its bank in every cycle
+# =============================================================================
+
+BURST_FLOWS   = 14
+BURST_WAIT    = 10
+BURST_OFFSETS = range(8, 40)       # burst launch after the wait that starts the write
+READ_SPACING  = 8
+
+
+def injection_burst_cases(run: Run, fresh: FlowPicker) -> None:
+
+    # Each arm meets a burst of one packet per cycle, one flow each, which
+    # starts one cycle later at every arm, so that the arm takes effect at
+    # each cycle of the burst's W2 stage. The ring's phase shifts the arm by
+    # up to a ring cycle, so the offsets also reach past both ends of the
+    # burst. The first read-back round reads a word masked in the burst, the
+    # second one masked in the first round by a late arm.
+    run.write(rrt.INJECT_MASK_HIGH, 0)
+    run.write(rrt.INJECT_MASK_LOW, 1 << 29)
+    for index, offset in enumerate(BURST_OFFSETS):
+        bank = index % rrt.BANKS
+        base = 0x1000 * (index + 1)
+        flows = [fresh(bank) for _ in range(BURST_FLOWS)]
+        label = f"bank {bank} burst {offset} cycles after the wait"
+        run.segment([[packet(flow, base - 1, 0) for flow in flows], []], f"{label}: bases")
+
+        burst = [packet(flow, base + 5, offset + step) for step, flow in enumerate(flows)]
+        result = run.segment([burst, []], f"{label}: burst", background=True)
+        assert send_edges(result, flows[0])[0] == offset + 1
+        run.wait(BURST_WAIT)
+        run.write(rrt.INJECT_CONTROL, 0x8 | bank)
+        run.join()
+
+        rounds = [[[packet(flow, base + step, READ_SPACING * position)
+                    for position, flow in enumerate(flows)], []] for step in (0, 1)]
+        burst_outcome(run, flows, rounds)
+        corrected = run.tracker.counters[rrt.COUNT_CORRECTED]
+        run.segment(rounds[0], f"{label}: first read-back")
+        run.read(rrt.INJECT_CONTROL)
+        run.segment(rounds[1], f"{label}: second read-back")
+        assert run.tracker.counters[rrt.COUNT_CORRECTED] == corrected + 1
+        run.read(rrt.COUNT_CORRECTED)
+
+
+def burst_outcome(run: Run, flows: list[int], rounds) -> None:
+    """Checks that the read-back gives the same verdicts and counters
+    whichever burst packet took the arm, or the first read-back packet."""
+    outcomes = set()
+    for flow in flows + [None]:
+        tracker = copy.deepcopy(run.tracker)
+        if flow is not None:
+            tracker.injection_taken(flow)
+        verdicts = []
+        for lanes in rounds:
+            offers = [[(item.launch, Descriptor(item.flow, item.seq, item.path)) for item in lane]
+                      for lane in lanes]
+            result = tracker.run_segment(offers)
+            verdicts += [record.verdict.pack() for record in result.lanes[0]]
+        outcomes.add((tuple(verdicts), tuple(sorted(tracker.counters.items())), tracker.inject_armed))
+    assert len(outcomes) == 1, outcomes
 
 
 # =============================================================================
