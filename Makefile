@@ -495,6 +495,26 @@ four_state_path_bad:
 	scripts/four_state.sh --bad tests/cases/four_state_path_reset.sed 'hole_data[5:0]' $(BUILD_DIR)/four_state_path_bad
 
 # ============================================================================
+# Register bridge simulation
+# ============================================================================
+
+.PHONY: ring_bridge
+
+RING_BRIDGE_DIR := $(BUILD_DIR)/ring_bridge
+RING_BRIDGE_RTL := rtl/rrt_synchronizer.sv rtl/rrt_reset_synchronizer.sv rtl/rrt_ring_bridge.sv
+
+# Icarus, with a core reset swept across the bridge's acknowledge
+ring_bridge:
+	@rm -rf $(RING_BRIDGE_DIR)
+	@mkdir -p $(RING_BRIDGE_DIR)
+	iverilog -g2012 -o $(RING_BRIDGE_DIR)/ring_bridge.vvp -s ring_bridge_tb \
+	  $(RING_BRIDGE_RTL) tests/ring_bridge_tb.sv
+	vvp -n $(RING_BRIDGE_DIR)/ring_bridge.vvp > $(RING_BRIDGE_DIR)/run.log 2>&1
+	@grep -E "^(trials|BRIDGE)" $(RING_BRIDGE_DIR)/run.log
+	@test "$$(grep -v 'finish called' $(RING_BRIDGE_DIR)/run.log | tail -1)" = "BRIDGE PASS" \
+	  || { echo "ring_bridge: no BRIDGE PASS line, see $(RING_BRIDGE_DIR)/run.log" >&2; exit 1; }
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -510,7 +530,7 @@ ci_model:
 	   echo "test_model: wrong expectations rejected as expected"; \
 	 fi
 
-ci_function: ci_model
+ci_function: ci_model ring_bridge
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(THREADS) --out $(BUILD_DIR)/signoff_function
 
