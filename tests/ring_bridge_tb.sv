@@ -227,6 +227,8 @@ module ring_bridge_tb;
                        edge_acknowledge_ring, edge_reset));
       if (rose && rises != 0)
         fail("acknowledge rose a second time for one request");
+      if (edge_request_core === 1'b0 && u_bridge.acknowledge === 1'b1)
+        fail("acknowledge still high an edge after the request fell");
       if (rose)
         rises++;
     end
