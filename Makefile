@@ -446,6 +446,20 @@ sram_leads_bad: $(BUILD_DIR)/6_final.odb | $(LIB_SLOW) $(REPORT_DIR)
 	echo "sram_leads: bank $$bank on the port net rejected as expected"
 	rm -f $(BUILD_DIR)/sram_clock_on_root.odb
 
+# Slack of the SRAM macro paths at SS and FF, each corner in a session of its
+# own with its SRAM factors, for the run record
+.PHONY: sram_paths
+
+sram_paths: $(BUILD_DIR)/6_final.odb | $(LIBRARIES) $(REPORT_DIR)
+	@for corner in ss ff; do \
+	   case $$corner in ss) libraries='$(LIB_SLOW)';; ff) libraries='$(LIB_FAST)';; esac; \
+	   IN_DB='$<' IN_SPEF='$(BUILD_DIR)/6_final.spef' LIBRARIES="$$libraries" VIEW_CORNER=$$corner \
+	   OUT_REPORT='$(REPORT_DIR)/sram_paths_'$$corner'.rpt' \
+	   $(OPENROAD) scripts/sram_paths.tcl > $(LOG_DIR)/sram_paths_$$corner.log 2>&1 \
+	     || { grep -h "Error" $(LOG_DIR)/sram_paths_$$corner.log; exit 1; }; \
+	   grep "^sram_paths" $(LOG_DIR)/sram_paths_$$corner.log; \
+	 done
+
 # ============================================================================
 # Scan shift simulation
 # ============================================================================
