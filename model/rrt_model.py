@@ -455,6 +455,8 @@ class Tracker:
                 if bin(self.mask_high << 32 | self.mask_low).count("1") not in (1, 2):
                     raise ModelAmbiguity("injection armed with a mask of neither one nor two bits")
                 self.inject_armed = True
+            else:
+                self.inject_armed = False
         return RegisterResult(False, data)
 
     def ring_frame(self, header: int, data: int) -> RingFrame:

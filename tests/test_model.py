@@ -201,6 +201,21 @@ class ReviewCases(unittest.TestCase):
         self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 0)] * 2)
         self.assertEqual(tracker.register_read(rrt.COUNT_CORRECTED).data, 1)
 
+    def test_disarm_before_the_injection(self):
+        tracker = Tracker()
+        tracker.run_segment([offers((0, 6, 99), (10, 6, 102)), []])
+        tracker.register_write(rrt.INJECT_MASK_LOW, 0x0000_0009)
+        tracker.register_write(rrt.INJECT_CONTROL, 0x8 | 6)
+        tracker.register_write(rrt.INJECT_CONTROL, 6)
+        self.assertEqual(tracker.register_read(rrt.INJECT_CONTROL).data, 0x8 | 6 if WRONG else 6)
+        with self.assertRaises(rrt.ModelAmbiguity):
+            tracker.injection_taken(14)
+        result = tracker.run_segment([offers((0, 6, 100)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 0, 1)])
+        result = tracker.run_segment([offers((0, 6, 101)), []])
+        self.assertEqual(verdicts(result), [(Kind.IN_ORDER, 1, 0)])
+        self.assertEqual(tracker.register_read(rrt.COUNT_UNCORRECTED).data, 0)
+
 
 # =============================================================================
 # Murphi counterexamples
