@@ -414,5 +414,5 @@ With the fixes of E2, E4 and E5 in the patches, ``make eco_model`` passed
 and ``signoff run`` of the change order's configuration with ``--only
 lock,design,bench`` passed all 16 items. That work also showed that a write
 to ``INJECT_CONTROL`` with bit 3 at 0 disarms a pending injection in the
-RTL but not in the reference model, a case that the specification leaves
-open. It is listed as open in the README.
+RTL but not in the reference model. The interface specification (section
+10.3) now states the disarm, and the reference model follows it.
