@@ -185,14 +185,16 @@ make; `make model` also needs Rumur. The ASAP7 platform is read from
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: reference model tests, function checks of `signoff`, flow through global placement with its gates, early sign-off, layout check |
+| `make ci` | the test command: reference model tests, the register bridge bench, function checks of `signoff`, flow through global placement with its gates, early sign-off, layout check |
 | `make synth` | `build/purchase_rrt/1_synth.v` and its cell count |
 | `make place` | floorplan, grid, scan flip-flops, global placement, scan stitching, detailed placement |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees, routing, fill with extraction and final timing, `6_final.gds` |
 | `make signoff THREADS=12` | every stage to GDS, the change order's ECO alone (its route takes 37 GB), then side by side the whole `signoff` run, the own checks with the views, and the ECO's own `signoff` run, views and checks; `RECORD=1` writes `runs/signoff.csv` |
 | `make release` | both levels' `signoff` runs again with the release bars, on the databases that `make signoff` built |
 | `make sram_leads`, `make sram_leads_bad` | SRAM clock leads over each bank's registers on the final database, and its rejection of a bank whose SRAM clock pins hang on the port net |
+| `make sram_paths` | worst setup and hold slack of the SRAM paths at SS and at FF on the final database, each corner with its own SRAM factors (`reports/sram_paths_ss.rpt`, `sram_paths_ff.rpt`) |
 | `make scan_shift`, `make scan_shift_bad` | scan shift simulation through all nine chains, and its rejection of a short chain |
+| `make ring_bridge` | register bridge bench (Icarus, part of `make ci`): core resets swept across the acknowledge, with the response word held while either acknowledge is high |
 | `make four_state`, `make four_state_bad`, `make four_state_path_bad` | four-state Icarus reset run, its rejection of a missing reset, and of a known hole report path field before the first report (the rtl check's cycle-0 comparison, still given on the detailed placement database) |
 | `make check_layout` | layout check on the placed design and its six bad-input cases |
 | `make repair` | extraction of the routed design, the repair stage and its detailed route in a session of its own (`5_4_repair.odb`) |
@@ -222,10 +224,10 @@ of its own for that reason: run nothing else large beside either.
 | `sim/` | simulation model of the SRAM macro |
 | `tb/` | self-checking bench |
 | `model/` | Python reference model and Murphi models |
-| `tests/` | vector generator, model tests, generated cases |
+| `tests/` | vector generator, model tests, generated cases, register bridge, scan shift and four-state benches |
 | `constraints/` | SDC of modes `func` and `shift` |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, final and GDS scripts |
-| `scripts/` | layout check, scan shift simulation and four-state run |
+| `scripts/` | layout check, scan shift simulation, four-state run, SRAM clock leads and SRAM path report |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, plan and review table |
 | `runs/` | run table and records |
