@@ -48,7 +48,7 @@ proc worst_ps {args} {
   if {$path eq ""} {
     error "no path for $args"
   }
-  return [sta::time_sta_ui [get_property $path slack]]
+  return [get_property $path slack]
 }
 
 set handle [open $::env(OUT_REPORT) w]
