@@ -308,36 +308,32 @@ every port.
 10. Open items
 ==============
 
-The frozen design's whole sign-off run of run r22 (commit 207aac4) ended in
-``SIGNOFF PASS`` with 28 checks passed. Setup is met at SS in ``func`` (+2.37 ps, +134.8 ps at FF) after the clock branch
-trim, and hold at every corner (+1.9 ps at FF, +7.7 ps at TT, +14.6 ps at SS). Routing, DRC, LVS, clocks, slew and
-capacitance, IR (1.63% on VDD, 1.51% on VSS at 282.9 mW), equivalence, the ``rtl`` check and the gate-level
-bench passed, and the SRAM clock leads on the final database are 26.1 to
-29.3 ps at SS, within the plan's 25 to 30 ps (``make sram_leads``). The
-clock latencies and IR figures in the sections above are r20's; r22's
-sign-off reads a ``core_clk`` latency of 386.9 ps at SS with 68.9 ps of skew. The layout check's utilization band stays
-open: 53.9% after placement and 56.0% on the final database, against
-the band of 45 to 51% around the specification's 48%. Run r23 rebuilt
-the design from an empty folder and missed setup by 0.4 ps on its final
-database; with the trim that also moves the failing paths' registers
-(*Purchase-RRT reassembly tracker: plan*, section 8.7) the same build reads
-setup +2.3 ps at SS and hold +2.6 ps at FF (run r23t).
+The frozen design's whole sign-off run of run r24 (commit ec18f43) ended in
+``SIGNOFF PASS`` with 28 checks passed. Setup is met at SS in ``func``
+(+1.03 ps, +148.8 ps at FF) and hold at every corner (+2.9 ps at FF, +7.1
+ps at TT, +11.3 ps at SS). Routing, DRC, LVS, clocks, slew and capacitance,
+IR (1.86% at 282.7 mW), equivalence, the ``rtl`` check and the gate-level
+bench passed. The SRAM macro has a typical view only, scaled at SS and FF by
+the factors of *Purchase-RRT reassembly tracker: plan*, section 9, so every
+SS and FF figure of a path that starts or ends at an SRAM is an estimate
+(worst SRAM read +11.0 ps at SS, worst hold into an SRAM +3.2 ps at FF).
+The clock latencies and IR figures in the sections above are r20's; r24's
+sign-off reads a ``core_clk`` latency of 386.9 ps at SS with 53.2 ps of
+skew. The SRAM clock leads on the final database are 24.96 to 28.8 ps at
+SS, with bank 5 just under the plan's band of 25 to 30 ps (``make
+sram_leads``). The layout check's utilization band stays open: 53.7% after
+placement and 55.7% on the final database, against the band of 45 to 51%
+around the specification's 48%.
 
 The change order is built by ``make eco`` as an ECO on the frozen final
 database (*Purchase-RRT reassembly tracker: plan*, section 11). Its sign-off
 configuration is ``signoff/purchase_rrt_eco.toml``, and ``make
 compare_frozen`` holds its database to the frozen die, pins and macros.
 ``make views`` writes the ECO's views into ``build/purchase_rrt/eco/views/``
-with the same rules as the frozen design's. In runs r20 to r23 the ECO
-added 71 cells, moved no frozen cell and routed its 128 nets with no
-violation. Its last sign-off run (r22) ended ``SIGNOFF OPEN`` with 27 checks
-passed, setup +2.52 ps at SS and hold +1.4 ps at FF, and two items open:
-``equiv``, with 506 registers of the SEC-DED read path undecided against a
-synthesis of the whole patched RTL, and the utilization goal (55.4% against
-51%). The equivalence reference is now the frozen synthesis with the change
-order in place of its hooks' tie cells. Against it the ``equiv`` check
-proved every register, output and macro input of r22's ECO netlist, as
-edited on r22's frozen database, and the function checks and the ``rtl``
-check passed on that netlist, but no whole run has yet signed off the ECO
-with it. The utilization goal stays open, because the frozen design is
-already above it.
+with the same rules as the frozen design's. In runs r20 to r24 the ECO
+added 71 cells, moved no frozen cell and routed its nets with no
+violation. Its sign-off run of r24 ended ``SIGNOFF OPEN`` with 28 checks
+passed, setup +1.02 ps at SS and hold +3.2 ps at FF, and one item open: the
+utilization goal (55.2% against 51%), which stays open because the frozen
+design is already above it. ``equiv`` proved the ECO against the frozen
+synthesis with the change order in place of its hooks' tie cells.

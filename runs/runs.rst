@@ -7,9 +7,10 @@ Purchase-RRT: runs
 ====================
 
 Every run that decided something is listed below, failed ones too, with a
-record of its own. Slacks are at the SS corner in mode ``func``, with 5% OCV,
-27 ps setup uncertainty and 10% derate on the SRAMs. A dash marks a figure
-that the run's stage does not give.
+record of its own. Slacks are at the SS corner in mode ``func``, with 5% OCV
+and 27 ps setup uncertainty. The SRAMs are derated by 10% up to r23t and by
+the corner factors of the plan's section 9 from r24 on. A dash marks a
+figure that the run's stage does not give.
 
 =====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
 Run    Commit      Netlist        Stage reached   WNS (ps)  TNS (ns)     Hold    Overflow  DRC    Area (um2)  Record
@@ -37,11 +38,12 @@ r20    ab03ea2     every hole     sign-off        -7.2      -0.020       -9.4   
 r21    25a2759     every hole     sign-off        -5.6      -0.020       +2.6    0         0      22,248      ``r21_sram_trim_after_route.rst``
 r22    207aac4     every hole     sign-off        +2.4      0.0          +1.9    0         0      22,285      ``r22_clock_trim.rst``
 r22e   8c8ca8e     change order   ECO trial       \-        \-           \-      \-        \-     \-          ``r22e_eco_reference.rst``
-r23    7bd636d     every hole     ECO, own checks -0.4      -0.000       +2.6    0         0      \-          ``r23_release_attempt.rst``
+r23    7bd636d     every hole     own checks      -0.4      -0.000       +2.6    0         0      \-          ``r23_release_attempt.rst``
 r23t   90a028c     every hole     sign-off        +2.35     0.0          +2.6    0         0      22,248      ``r23_release_attempt.rst``
+r24    ec18f43     every hole     sign-off        +1.03     0.0          +2.9    0         0      22,152      ``r24_sram_corners.rst``
 =====  ==========  =============  ==============  ========  ===========  ======  ========  =====  ==========  ===========================
 
 Area is the standard cell area without macros (6,742 um2 for the 24 SRAMs),
-after placement for r17 and on the final database for r19 to r23t. The figures of
+after placement for r17 and on the final database for r19 to r24. The figures of
 r18 are placement estimates on r17's tree database.
 Synthesis slack is with ideal clocks and no wires.

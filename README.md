@@ -8,63 +8,52 @@ beyond window) seven cycles after acceptance. Missing packets leave as hole
 reports, path delays as skew messages, and a 16-bit register ring holds the
 counters. The block is implemented flat in ASAP7 at 1.125 GHz with 24 macros.
 
-![Routed layout of run r23t (r23's build with the trim of commit 90a028c): four macro columns in orange, standard cells in blue, M6 and M7 wires in green and violet, M9 straps in red](runs/layout_routed.png)
+![Routed layout of run r24 (stages of commit fd14c34): four macro columns in orange, standard cells in blue, M6 and M7 wires in green and violet, M9 straps in red](runs/layout_routed.png)
 
 Release 1.0 is not made. The RTL freeze was renewed at commit 0d67b98 for
-second-review case S3, in the outline fixed at fa67123. `make signoff`
-rebuilds every stage from a clean checkout to GDS, applies the change order
-as an ECO on the frozen final database, and runs the `signoff` command on
-both levels, the own checks and the hand-off views. The last run in which
-both sign-off runs ran is r22 (commit 207aac4; record
-`runs/r22_clock_trim.rst`): the frozen design ended in `SIGNOFF PASS` with
-28 checks passed, and the ECO in `SIGNOFF OPEN` with `equiv` and the
-utilization goal open. Run r23 (commit 7bd636d; record
-`runs/r23_release_attempt.rst`) rebuilt both levels from an empty folder in
-5 hours 12 minutes, GDS after 3 hours 58 minutes, and every own check
-passed, but both sign-off runs stopped at once, because they were asked for
-the release bars and the record together. Its final database missed setup
-by 0.4 ps: the stages from detailed placement on do not repeat bit for bit,
-and the clock trim found no clock move left on a path whose data cells were
-all SLVT. The trim now also moves the failing paths' registers and data
-cells (commit 90a028c); on r23's build it took setup to +2.35 ps, and the
-frozen level's sign-off run on that database (r23t) is given below. The
-ECO's equivalence reference is now the frozen synthesis with the change
-order in place of its hooks' tie cells (commit 8c8ca8e), against which
-`equiv` proved every register of r22's ECO netlist (trial r22e); no whole
-run has signed off the ECO with it yet.
+second-review case S3, in the outline fixed at fa67123, and the bank's
+injection flag and the register bridge's core reset were mended at commit
+5255fc4. Since commit fd14c34 the SRAM macro's typical view is scaled at SS
+and FF by the kit's own corner spread (plan section 9), so every SS and FF
+figure of a path that starts or ends at an SRAM is an estimate. `make
+signoff` rebuilds every stage from a clean checkout to GDS, applies the
+change order as an ECO on the frozen final database, and runs the `signoff`
+command on both levels, the own checks and the hand-off views. The last
+whole run is r24 (record `runs/r24_sram_corners.rst`): its stages to GDS
+ran from an empty folder at commit fd14c34 in 4 hours 4 minutes, and `make
+signoff RECORD=1` at commit ec18f43, whose stage inputs are the same, went
+on from them with the ECO and both sign-off runs. The frozen design ended in
+`SIGNOFF PASS` with 28 checks passed, and the ECO in `SIGNOFF OPEN` with
+only its utilization goal open. Every own check passed except the SRAM clock
+lead of bank 5, 0.04 ps under its band (listed as `sram_leads`).
 
 ## Targets and results
 
-The table gives each target of the specification against run r22 (record
-`runs/r22_clock_trim.rst`, commit 207aac4), from the `signoff` command
-unless the row says otherwise; the ECO column is the change order's level
-from the same run. The frozen level's sign-off run r23t, on r23's build
-with the trim of commit 90a028c, ended in `SIGNOFF FAIL` with 28 checks
-passed and only `rtl` failed (the tool's cycle-0 comparison, now listed
-again): setup +2.35 ps at SS, hold +2.6 ps at FF, IR 1.63%, utilization
-55.9%, and routing, DRC, LVS, clocks, equivalence and the gate-level bench
-passed.
+The table gives each target of the specification against run r24 (record
+`runs/r24_sram_corners.rst`, sign-off at commit ec18f43), from the
+`signoff` command unless the row says otherwise; the ECO column is the
+change order's level from the same run.
 
 | Target | Specification | Frozen design | ECO |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS +2.37 ps (bank 0's write-back word), 103,389 endpoints timed; +134.8 ps at FF | +2.52 ps |
-| Hold at FF, TT and SS, 8 ps uncertainty | >= 0 | +1.9 ps at FF, +7.7 ps at TT, +14.6 ps at SS | +1.4 ps at FF, +6.9 ps at TT, +12.9 ps at SS |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | WNS +1.03 ps, 103,389 endpoints timed; +148.8 ps at FF; SRAM reads +11.0 ps at SS (estimate, `make sram_paths`) | +1.02 ps |
+| Hold at FF, TT and SS, 8 ps uncertainty | >= 0 | +2.9 ps at FF, +7.1 ps at TT, +11.3 ps at SS; into the SRAMs +3.2 ps at FF and +14.6 ps at SS (estimates) | +3.2 ps at FF, +7.6 ps at TT, +11.4 ps at SS |
 | Sustained throughput, uniform flows, each flow's numbers in order with about 4% swapped with the next, 1% moved 2 to 6 places later, 1% repeated and 0.2% lost | >= 1.75 per cycle | 1.878 per cycle | 1.878 per cycle |
 | Verdict latency without contention | <= 8 cycles | 7 cycles, checked on every verdict | 7 cycles |
-| Size | about 50,000 cells, corrected to about 108,000 in the plan (ceiling 216,000) | 128,919 logic cells at PATHS = 24 | the same and 71 cells |
-| Utilization | 48% | 53.9% after placement, 56.0% on the final database (open, layout check) | 55.4% by the ECO's goal figure (open, goal of 51%) |
+| Size | about 50,000 cells, corrected to about 108,000 in the plan (ceiling 216,000) | 128,236 logic cells at PATHS = 24 | the same and 71 cells |
+| Utilization | 48% | 53.7% after placement, 55.7% on the final database (open, layout check) | 55.2% by the ECO's goal figure (open, goal of 51%) |
 | Outline aspect | height 1.6 x width | core 180.954 x 289.440 um, die 183.546 x 293.760 um (1.600) | unchanged (`make compare_frozen`) |
-| SLVT share | <= 32% of cells | 12.2% on the final database (layout check) | \- |
-| Static IR drop per rail | <= 3% | 1.63% (VDD), 1.51% (VSS) at 282.9 mW (SRAM power an estimate) | 1.63% (VDD), 1.51% (VSS) |
+| SLVT share | <= 32% of cells | 11.8% on the final database (layout check) | \- |
+| Static IR drop per rail | <= 3% | 1.86% at 282.7 mW (SRAM power an estimate) | 1.86% |
 | Signal layers | M1 to M7, every third M7 track clear | 956 reserved M7 tracks clear of routed wires; the LEF abstract leaves them clear | the ECO's abstract check passes |
 | Scan | nine chains, domains apart | 8 x 3,058 or 3,059 core_clk flops, 276 ring_clk flops; shift simulation passes on the final netlist | chain 5 four flip-flops longer; shift simulation of the ECO database passes |
-| SRAM clock lead over the bank registers | 25 to 30 ps at SS | trimmed after routing; 26.1 to 29.3 ps on the final database (`make sram_leads`) | \- |
-| Slew, capacitance, fanout | within Liberty and SDC limits | 0 pins over; worst slew 293.2 ps against 320 ps | 0 pins over |
+| SRAM clock lead over the bank registers | 25 to 30 ps at SS | trimmed after routing; 24.96 to 28.8 ps on the final database, bank 5 under the band (open, `make sram_leads`) | \- |
+| Slew, capacitance, fanout | within Liberty and SDC limits | 0 pins over; worst slew 284.4 ps against 320 ps | 0 pins over |
 | Routing, DRC, LVS | no violation | router 0, DRC deck 0, LVS clean | pass |
 | Mutants caught | >= 85% all, >= 70% control | 100% of the draw, 95% of control mutants | pass |
 | RTL coverage | >= 90% lines and branches | 100% lines, 99.6% branches | pass |
-| Clocks, crossings, equivalence, gate-level bench | pass | pass | clocks, crossings and gate-level bench pass; equivalence undecided at 506 registers (open) |
-| RTL against netlist | pass | pass (r20 and r21 had six cycle-0 differences on `hole_data[5:0]`) | pass |
+| Clocks, crossings, equivalence, gate-level bench | pass | pass | pass |
+| RTL against netlist | pass | pass (565 of 78,108 compare points on random cycles) | pass |
 
 ## Status
 
@@ -132,33 +121,46 @@ Closed:
   read -19.0 ps on r19's database.
 - Slew, capacitance and the clock checks pass (r20, r21, r22): the tied threshold's
   fanout stages are buffered at placement and repaired as variables.
+- The `rtl` check passed on r24's final databases of both levels, with
+  565 and 568 of about 78,000 compare points left to random cycles, and
+  the pending row of its earlier cycle-0 differences was removed.
+- An armed injection is taken by exactly one packet (commit 5255fc4): a
+  packet that takes the mask in the cycle of the control write now sets
+  the bank's taken flag. The bench's injection run sweeps 32 arms across
+  a burst of one packet of the bank per cycle and counts one corrected
+  error per arm; before the mend 13 of the arms flipped two words.
+- A core reset no longer reloads the register bridge's response word while
+  the ring side can capture it (commit 5255fc4): the acknowledge is kept
+  while the request is high. `make ring_bridge` sweeps a core reset over
+  the acknowledge in 720 trials, asserts the word stable while either
+  side's acknowledge is high, and checks each response against the
+  interface specification's section 11; before the mend it failed at
+  trial 103.
+- SRAM timing at SS and FF (commit fd14c34): the macro's typical view is
+  scaled by the kit's own corner spread, 1.60 on its delays and checks at
+  SS and 0.66 on its early delays at FF (plan section 9), in place of 10% at
+  every corner. On r24's final database the worst SRAM read has +11.0 ps
+  at SS and the worst hold into a macro +3.2 ps at FF (`make sram_paths`).
+  These and every other SS and FF figure of a path that starts or ends at
+  an SRAM rest on the scaled typical view and are estimates.
 
 Open:
 
-- The `rtl` check (a fault of the tool, listed as `purchase_rrt:rtl`):
-  its random runs give six cycle-0 differences on `hole_data[5:0]`,
-  whose register has no reset and is unknown in the RTL until the first
-  report, on every database but r22's final one (r20, r21, r22's
-  detailed placement and r23t's final database, at patience 1 and 2).
-  Where it fails, the check reads the RTL a second time, optimised.
-  Every output is proved equal to the RTL. `make four_state` and `make
-  four_state_path_bad` stand in for that register's unknown state.
-- The ECO level is not signed off with its new equivalence reference yet.
-  Against a synthesis of the whole patched RTL, `equiv` left 506 registers
-  of the SEC-DED read path undecided (r19 to r22, at patience 2 and 4),
-  because ABC mapped the SEC-DED decoders to other XOR trees than the
-  frozen netlist's. The reference is now the frozen synthesis with the
-  change order in place of its hooks' tie cells (`eco/reference.py`, plan
-  section 11); on r22's frozen database, with the ECO's edit of it,
-  `equiv` proved all 24,749 registers in 64 s, and `design`, `bench`,
-  `coverage`, `mutants`, `gatesim`, `rtl`, `structure` and `crossings`
-  passed on that netlist (trial r22e). No whole run has used it yet.
-- Utilization: 53.9% after placement and 56.0% on the final database (r22)
+- The ECO level is `SIGNOFF OPEN` with its utilization goal (below).
+  `equiv` proved it in r24 against the reference of commit 8c8ca8e, the
+  frozen synthesis with the change order in place of its hooks' tie cells
+  (`eco/reference.py`, plan section 11).
+- Utilization: 53.7% after placement and 55.7% on the final database (r24)
   in the outline fixed at the first freeze for 48%; the layout check's band
   of 45 to 51% stands open as `layout_utilization`, and the ECO's goal of
-  51% with it. A rework that fitted the band (116,377 cells, 49.2%) built
-  the threshold of 3 into its structure and would have made the change
-  order a redesign, so it was not taken (run r16).
+  51% with it (55.2%). A rework that fitted the band (116,377 cells, 49.2%)
+  built the threshold of 3 into its structure and would have made the
+  change order a redesign, so it was not taken (run r16).
+- SRAM clock lead of bank 5: 24.96 ps at SS on r24's final database, under
+  the plan's band of 25 to 30 ps (`make sram_leads`, listed as
+  `sram_leads`). The post-route repair trimmed it to 26.9 ps on its
+  estimate, and the route of the repaired nets moved it back; no stage
+  after that route trims the leads.
 - The size is about 129,000 logic cells, not the 50,000 first planned; the
   plan records the corrected planned size of about 108,000 cells, and the
   locked ceiling is 216,000.
@@ -168,13 +170,17 @@ Open:
   unit's W1 names a registered count-beyond increment that no longer
   exists, and the held marks' term for passed indices appears redundant
   (the pipeline model passes without it).
+- Limits of the new tests: the injection sweep uses one-bit masks only,
+  and its bursts are placed by the ring write's latency (22 to 27 cycles),
+  with no check that fails if a change of that latency moves the sweep off
+  the arm. No top-level run resets the core during a register access; the
+  register bridge bench covers that case alone.
 - Mutant survivor: the verdict return's line valid bit stuck at 1, which
   only a one-cycle internal reset shows (the reset synchronizer gives at
   least two); r21's draw caught 30 of 30 others.
 - Release 1.0: not made. The release bars run through `make release` on
-  the databases of a `make signoff RECORD=1` run whose record has landed;
-  the sign-off command refuses `--release` together with `--record`, which
-  stopped both sign-off runs of r23.
+  the databases of a `make signoff RECORD=1` run whose record has landed,
+  which r24's has with this README; `make release` has not run on it.
 
 ## Building
 
@@ -195,7 +201,7 @@ make; `make model` also needs Rumur. The ASAP7 platform is read from
 | `make sram_paths` | worst setup and hold slack of the SRAM paths at SS and at FF on the final database, each corner with its own SRAM factors (`reports/sram_paths_ss.rpt`, `sram_paths_ff.rpt`) |
 | `make scan_shift`, `make scan_shift_bad` | scan shift simulation through all nine chains, and its rejection of a short chain |
 | `make ring_bridge` | register bridge bench (Icarus, part of `make ci`): core resets swept across the acknowledge, with the response word held while either acknowledge is high |
-| `make four_state`, `make four_state_bad`, `make four_state_path_bad` | four-state Icarus reset run, its rejection of a missing reset, and of a known hole report path field before the first report (the rtl check's cycle-0 comparison, still given on the detailed placement database) |
+| `make four_state`, `make four_state_bad`, `make four_state_path_bad` | four-state Icarus reset run, its rejection of a missing reset, and of a known hole report path field before the first report |
 | `make check_layout` | layout check on the placed design and its six bad-input cases |
 | `make repair` | extraction of the routed design, the repair stage and its detailed route in a session of its own (`5_4_repair.odb`) |
 | `make trim` | extraction of the rerouted design and the trim of what setup still misses, by threshold voltage swaps of clock branch cells and of the failing paths' registers and data cells, which change no wire (`5_5_clock_trim.odb`, `reports/clock_trim.rpt`) |
