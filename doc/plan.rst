@@ -875,8 +875,10 @@ Path in the events, queue and port       1,056        210         48
 
 For the frozen RTL, after placement and setup repair at the SS corner, with
 the placement estimate of the wires, the worst paths of W0 and of the W1
-loop miss the period by 3 ps and 1 ps, and the SRAM read path has 83 ps of slack. These
-figures are estimates until the clock tree and routing are in.
+loop miss the period by 3 ps and 1 ps, and the SRAM read path has 83 ps of slack with
+the 10% SRAM derate then in use. With the factors above, the worst SRAM read
+missed by 5.1 ps after placement and had +11.0 ps on the final database of
+run r24. These figures are estimates.
 
 The trial placement of the reworked RTL, through detailed placement and
 setup repair at SS, gave the figures in the following table, against the
